@@ -59,7 +59,7 @@ Clocks and resets
 Pins
 ----
 
-AHB-Lite, the rail handshake, clocks, resets and the scan ports are on the south edge, the stimulus and response ports on the north edge, ``trace_in`` on the west edge and ``trace_out`` on the east edge, so that the neighbour's trace bus passes straight through the spine. Port budgets count from the mean clock arrival at the engine's port registers: AHB-Lite 1,000 ps, trace bus 800 ps, stimulus and response 450 ps.
+The engine is 351.27 um wide and 248.40 um tall. AHB-Lite, the rail handshake, clocks and resets are on the south edge at the mouth of the centre channel (x from 170 to 181 um), and the scan ports at the mouth of the west channel (x from 79 to 91 um). The stimulus and response ports are on the north edge at the mouth of the centre channel. ``trace_in`` is on the west edge and ``trace_out`` on the east edge, both centred on the spine, so that the neighbour's trace bus passes straight through it. Signal pins on the north and south edges are on M3, M5 and M7, and the trace pins on M4 and M6. Port budgets count from the mean clock arrival at the engine's port registers: AHB-Lite 1,000 ps, trace bus 800 ps, stimulus and response 450 ps.
 
 Test
 ----

@@ -146,13 +146,15 @@ The sizes follow from the tile.
      - 4 tiles and 3 channels
      - 351.27 um
    * - Spine height
-     - two SRAM rows of 21.6 um and the middle strip
-     - 60 um
+     - two SRAM rows of 21.6 um and a middle strip with enough horizontal tracks for every net that crosses the spine
+     - 90 um
    * - Die height
      - 2 tiles and the spine
-     - 218.43 um
+     - 248.40 um
 
-Each tile's SRAMs sit in the spine half next to it, centred under its record pins, A mirrored (MY) and B at R0, so that their pin edges face a shared channel that holds the address, record and write-data registers. A pair is 2 × 16.72 um plus its channel, well inside the 75 um of a tile, and the record bus runs straight into the tile and never along the spine. The crossbar, sequencer and bridge sit at the centre of the middle strip. The two trace stages sit at about a quarter and three quarters of the width, and the trace bus keeps its own band on M4 and M6. No top cell is placed over a tile. Top nets cross tiles only on M7, which also carries the north and south pins to the spine. Tiles route to M6 and the top to M7.
+Each tile's SRAMs sit in the spine half next to it, centred under its record pins, A mirrored (MY) and B at R0, so that their pin edges face a shared channel that holds the address, record and write-data registers. A pair is 2 × 16.72 um plus its 18 um channel, well inside the 75 um of a tile, and the record bus runs straight into the tile and never along the spine. The crossbar, sequencer and bridge sit at the centre of the middle strip. The two trace stages sit at about a quarter and three quarters of the width, and the trace bus keeps its own band on M4 and M6. No top cell is placed over a tile, and M1 to M6 are blocked over each tile's whole outline. Tiles route to M6 and the top to M7.
+
+The spine height is set by its horizontal tracks, not by its cell area. Over an SRAM row only M6 runs east to west, so nearly every net that crosses the spine lengthwise must use the middle strip. In the placed top, up to 1,940 nets cross a vertical cut through the spine. A 60 um spine leaves a middle strip of about 13 um and about 1,040 horizontal tracks at such a cut, and its global route overflowed. At 90 um the strip is about 43 um and the cut has about 2,100 tracks. The top's cells fill less than a third of the spine's free rows either way. The north and south pins sit at the mouths of the channels between tiles, on M3, M5 and M7 clear of the power straps. The global router counts M7 over a tile's abstract as full, so a pin over a tile found no path to the spine, and its net ran along the die edge to the nearest channel. The south edge holds the clocks, resets, rail handshake and AHB-Lite in the centre channel (``eclk`` on M7 in its middle) and the test ports in the west channel. The north edge holds the stimulus and response ports in the centre channel.
 
 Clocks
 ------

@@ -100,7 +100,7 @@ foreach half {west east} columns {{0 1} {2 3}} {
       $pin connect $net
       lassign [$pin getAvgXY] found x y
     }
-    place_buffer tile_eclk_column$column $buffer_master $trunk $net $x $spine_mid
+    place_buffer tile_eclk_buffer$column $buffer_master $trunk $net $x $spine_mid
     puts "== cts: tile column $column drives u_tile$column and u_tile[expr {$column + 4}]"
   }
 }
@@ -151,6 +151,30 @@ for {set stage 1} {$stage <= 8} {incr stage} {
     insert_buffer -net tile_eclk_$half -buffer_cell BUFx12_ASAP7_75t_$::primary_vt \
       -location [list [um $centre_x] [um $spine_y0]] -buffer_name tile_eclk_delay_${half}$stage -net_name tile_eclk_$half
   }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Delay the register tree instead until the tile pins lead their target by 10 ps.
+# Linked flat, a tile whose pin met the target at SS had its registers 14 ps
+# after the spine's at SS and 23 ps after at FF, so the pins are set early.
+# Each stage is a BUFx12 ahead of the tree's root, on every load of the port
+# net but the tile branch roots.
+for {set stage 1} {$stage <= 4} {incr stage} {
+  lassign [arrival_stats $register_pins] register_mean
+  lassign [arrival_stats $tile_pins] tile_mean
+  set target [expr {$register_mean - $tile_insertion}]
+  puts [format "== cts: registers at %.1f ps, tile pins at %.1f ps, target %.1f ps" $register_mean $tile_mean $target]
+  if {$tile_mean < $target - 10.0} break
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {![string match tile_eclk_* [[$iterm getInst] getName]]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [$iterm getAvgXY] found x y
+    }
+  }
+  insert_buffer -net [$port_net getName] -load_pins $loads -buffer_cell BUFx12_ASAP7_75t_$::primary_vt \
+    -location [list [um $x] [um $y]] -buffer_name register_eclk_delay$stage -net_name register_eclk_delay$stage
   detailed_placement
   estimate_parasitics -placement
 }

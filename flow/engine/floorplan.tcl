@@ -52,10 +52,14 @@ set sram_h [um [$sram_master getHeight]]
 puts "== floorplan: tile $tile_w x $tile_h um, [llength $srams] SRAMs of $sram_w x $sram_h um"
 
 # Derive the die: four tiles a row with channels of at most 12 um, and a spine
-# of about 60 um between the rows.
+# of 90 um between the rows. Over the SRAM rows only M6 runs east to west, so
+# the spine's horizontal tracks come mostly from the strip between the rows.
+# Up to 1,940 nets cross a vertical cut of the placed spine; a 60 um spine
+# gave about 1,040 tracks there and its global route overflowed, and 90 um
+# gives about 2,100.
 set channel [expr {[snap [expr {$tile_w + 12.0}]] - $tile_w}]
 set tile_pitch [expr {$tile_w + $channel}]
-set spine_h 60.0
+set spine_h 90.0
 set site_w 0.054
 set row_h 0.27
 set die_w [expr {ceil((3 * $tile_pitch + $tile_w) / $site_w - 1e-6) * $site_w}]
@@ -73,6 +77,17 @@ foreach index {0 1 2 3} {
   set x [expr {$index * $tile_pitch}]
   place_macro -macro_name u_tile$index -location [list $x [expr {$die_h - $tile_h}]] -orientation R0 -exact
   place_macro -macro_name u_tile[expr {$index + 4}] -location [list $x 0] -orientation MX -exact
+}
+
+# Block M1 to M6 over the whole outline of every tile, whose abstract leaves
+# its 1.08 um margins open. A pin at the die edge could otherwise leave on M6
+# along the margin, and those nets crowded the margin beside the centre channel.
+set tech [ord::get_db_tech]
+foreach tile $tiles {
+  set box [$tile getBBox]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
 }
 
 # Keep rows in the spine only, so that no top cell lands over a tile or in the
@@ -102,7 +117,7 @@ proc pin_span {tile pattern} {
 # Place each tile's SRAM pair in the spine half beside it, centred under its
 # record pins. A is mirrored and B is not, so both pin edges face the channel
 # between them that holds the pair's registers.
-set pair_channel 14.0
+set pair_channel 18.0
 set sram_gap 2.0
 array set pair_box {}
 foreach index {0 1 2 3 4 5 6 7} {
@@ -140,14 +155,14 @@ proc fence {name box pattern} {
   puts [format "== floorplan: fence %s at %.1f %.1f %.1f %.1f" $name {*}$box]
 }
 
-# Fence each pair's registers into its channel, reaching 6 um past the SRAMs
+# Fence each pair's registers into its channel, reaching 10 um past the SRAMs
 # towards the spine centre.
 foreach index {0 1 2 3 4 5 6 7} {
   lassign $pair_box($index) x0 y0 x1 y1
   if {$index < 4} {
-    set y0 [expr {$y0 - 6.0}]
+    set y0 [expr {$y0 - 10.0}]
   } else {
-    set y1 [expr {$y1 + 6.0}]
+    set y1 [expr {$y1 + 10.0}]
   }
   fence pair$index [list $x0 $y0 $x1 $y1] "^u_pair$index/"
 }
@@ -180,8 +195,8 @@ foreach {name position} {west 0.25 east 0.75} {
 cut_rows -halo_width_x 1.0 -halo_width_y 0.5
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$::primary_vt -endcap_master TAPCELL_ASAP7_75t_$::primary_vt
 
-source flow/engine/pins.tcl
 source flow/engine/pdn.tcl
+source flow/engine/pins.tcl
 
 write_db $::engine_build/2_floorplan.odb
 puts "== floorplan: done"

@@ -1,18 +1,74 @@
 # Engine pins
 
-# Place ports in a row along one edge, centred on a point, one pin every pitch.
-proc edge_pins {ports edge layer centre pitch} {
-  global die_w die_h
-  set size [expr {$layer in {M4 M6} ? [list 0.4 0.048] : [list 0.064 0.4]}]
-  set first [expr {$centre - $pitch * ([llength $ports] - 1) / 2.0}]
-  foreach port $ports {
-    switch $edge {
-      south { set location [list $first 0.2] }
-      north { set location [list $first [expr {$die_h - 0.2}]] }
-      west  { set location [list 0.2 $first] }
-      east  { set location [list [expr {$die_w - 0.2}] $first] }
+# Collect the x spans of the vertical power straps that reach the north or
+# south edge, by layer. The pins are placed after the grid so that none lands
+# on a strap.
+array set strap_spans {M3 {} M5 {} M7 {}}
+foreach net {VDD VDD_EV VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {![info exists strap_spans($layer)]} continue
+      if {[$box yMin] > [dbu 1.0] && [$box yMax] < [dbu [expr {$die_h - 1.0}]]} continue
+      lappend strap_spans($layer) [list [um [$box xMin]] [um [$box xMax]]]
     }
-    place_pin -pin_name $port -layer $layer -location $location -pin_size $size -placed_status
+  }
+}
+
+# Move a pin's x past every strap of its layer that it would touch, keeping
+# 0.1 um of space.
+proc clear_of_straps {layer x} {
+  global strap_spans
+  set half [expr {0.032 + 0.1}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $strap_spans($layer) {
+      lassign $span x0 x1
+      if {$x + $half > $x0 && $x - $half < $x1} {
+        set x [expr {$x1 + $half}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
+# Place north or south ports across the mouth of a channel between two tiles,
+# each on whichever of M3, M5 and M7 has the next free place. GlobalRoute
+# counts M7 over a tile's abstract as full, so a pin over a tile has no way to
+# the spine, and the channels are the only open path.
+proc channel_pins {ports edge x0 x1} {
+  global die_h
+  set y [expr {$edge eq "south" ? 0.2 : $die_h - 0.2}]
+  array set width {M3 0.036 M5 0.048 M7 0.064}
+  array set pitch {M3 0.216 M5 0.24 M7 0.32}
+  array set next [list M3 [expr {$x0 + 0.5}] M5 [expr {$x0 + 0.5}] M7 [expr {$x0 + 0.5}]]
+  foreach port $ports {
+    set best ""
+    foreach layer {M3 M5 M7} {
+      set next($layer) [clear_of_straps $layer $next($layer)]
+      if {$best eq "" || $next($layer) < $next($best)} {
+        set best $layer
+      }
+    }
+    if {$next($best) > $x1 - 0.5} {
+      error "pins: $port does not fit in the channel from $x0 to $x1 um"
+    }
+    place_pin -pin_name $port -layer $best -location [list $next($best) $y] -pin_size [list $width($best) 0.4] -placed_status
+    set next($best) [expr {$next($best) + $pitch($best)}]
+  }
+}
+
+# Place ports in a row along the west or east edge, centred on a point, one
+# pin every pitch.
+proc side_pins {ports edge layer centre pitch} {
+  global die_w
+  set first [expr {$centre - $pitch * ([llength $ports] - 1) / 2.0}]
+  set x [expr {$edge eq "west" ? 0.2 : $die_w - 0.2}]
+  foreach port $ports {
+    place_pin -pin_name $port -layer $layer -location [list $x $first] -pin_size {0.4 0.048} -placed_status
     set first [expr {$first + $pitch}]
   }
 }
@@ -26,26 +82,33 @@ proc bits {name width} {
   return $names
 }
 
-set centre_x [expr {$die_w / 2.0}]
+# Find the three channels between the tiles of the south row
+set channels {}
+foreach index {4 5 6} {
+  set left [[$block findInst u_tile$index] getBBox]
+  set right [[$block findInst u_tile[expr {$index + 1}]] getBBox]
+  lappend channels [list [um [$left xMax]] [um [$right xMin]]]
+}
+lassign [lindex $channels 1] centre_x0 centre_x1
+lassign [lindex $channels 0] west_x0 west_x1
 
-# Put eclk on the south edge in the centre channel, where its trunk climbs to the spine.
-place_pin -pin_name eclk -layer M7 -location [list $centre_x 0.2] -pin_size {0.064 0.4} -placed_status
+# Put eclk on M7 in the middle of the centre channel, where its trunk climbs to
+# the spine, and keep the other M7 pins clear of it.
+set eclk_x [clear_of_straps M7 [expr {($centre_x0 + $centre_x1) / 2.0}]]
+place_pin -pin_name eclk -layer M7 -location [list $eclk_x 0.2] -pin_size {0.064 0.4} -placed_status
+lappend strap_spans(M7) [list [expr {$eclk_x - 0.1}] [expr {$eclk_x + 0.1}]]
 
-# south edge west of eclk: fabric clock, resets, rail handshake and test
-set west_ports [list fclk frst_n erst_n rail_req rail_ack test_mode scan_en]
-set west_ports [concat $west_ports [bits scan_in 22] [bits scan_out 22]]
-edge_pins [lreverse $west_ports] south M7 [expr {$centre_x - 2.0 - 0.64 * [llength $west_ports] / 2.0}] 0.64
+# south edge, centre channel: clocks, resets, rail handshake and AHB-Lite
+set centre_ports [list fclk frst_n erst_n rail_req rail_ack ahb_hsel ahb_hwrite ahb_hready ahb_hreadyout ahb_hresp]
+set centre_ports [concat $centre_ports [bits ahb_htrans 2] [bits ahb_hsize 3] [bits ahb_haddr 16] [bits ahb_hwdata 32] [bits ahb_hrdata 32]]
+channel_pins $centre_ports south $centre_x0 $centre_x1
 
-# south edge east of eclk: AHB-Lite
-set ahb_ports [list ahb_hsel ahb_hwrite ahb_hready ahb_hreadyout ahb_hresp]
-set ahb_ports [concat $ahb_ports [bits ahb_htrans 2] [bits ahb_hsize 3] [bits ahb_haddr 16] [bits ahb_hwdata 32] [bits ahb_hrdata 32]]
-edge_pins $ahb_ports south M7 [expr {$centre_x + 2.0 + 0.64 * [llength $ahb_ports] / 2.0}] 0.64
+# south edge, west channel: test
+channel_pins [concat [list test_mode scan_en] [bits scan_in 22] [bits scan_out 22]] south $west_x0 $west_x1
 
-# north edge: stimulus west of centre, response east
-set stim_ports [concat [list stim_valid stim_ready] [bits stim_data 40]]
-set resp_ports [concat [list resp_valid resp_ready] [bits resp_data 40]]
-edge_pins [lreverse $stim_ports] north M7 [expr {$centre_x - 2.0 - 0.64 * [llength $stim_ports] / 2.0}] 0.64
-edge_pins $resp_ports north M7 [expr {$centre_x + 2.0 + 0.64 * [llength $resp_ports] / 2.0}] 0.64
+# north edge, centre channel: stimulus and response
+set north_ports [concat [list stim_valid stim_ready] [bits stim_data 40] [list resp_valid resp_ready] [bits resp_data 40]]
+channel_pins $north_ports north $centre_x0 $centre_x1
 
 # Split the trace bus between M4 and M6 on the west and east edges, centred on
 # the spine, so that it keeps its own band.
@@ -59,6 +122,6 @@ foreach {edge name} {west trace_in east trace_out} {
       lappend odd $port
     }
   }
-  edge_pins $even $edge M4 $band_mid 0.144
-  edge_pins $odd $edge M6 $band_mid 0.128
+  side_pins $even $edge M4 $band_mid 0.144
+  side_pins $odd $edge M6 $band_mid 0.128
 }
