@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements, before design work and again after the tile pipeline, the snapshot and the stop were settled. The reviewers had no part in the plan and worked concrete cases through it. Every finding below has its failing case, its severity, the fix now in the plan or the interface document, and the test or run that shows it. Rows R-1 to R-11 come from the second review, and rows S-1 to S-6 from a third reading of the plan against the requirements.
+The plan was reviewed against the requirements, before design work and again after the tile pipeline, the snapshot and the stop were settled. The reviewers had no part in the plan and worked concrete cases through it. Every finding below has its failing case, its severity, the fix now in the plan or the interface document, and the test or run that shows it. Rows R-1 to R-11 come from the second review, rows S-1 to S-6 from a third reading of the plan against the requirements, rows F-1 to F-4 from a review of the floorplan change that followed the engine's first global routes (90 um spine, pins in the channels), and row F-5 from the first detailed route.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,29 @@ The plan was reviewed against the requirements, before design work and again aft
      - A fabric reset alone cleared the busy flag during a step, and an engine reset alone could leave busy set for ever.
      - Already handled: the fabric reset sets busy, an engine reset ends the step so ``STATUS`` returns ``RUNNING`` = 0, and a START the engine cannot run ends at once with ``ABORTED``.
      - bench ``resets`` and ``basic``: each reset alone during a step
+   * - F-1
+     - high
+     - M1 to M6 blocked over each tile's whole outline also cover the tile's own pins on its spine-facing edge (1,024 record bits and the rest), which the detailed router then cannot reach.
+     - The blockage stops 2 um short of the spine-facing edge.
+     - engine detailed route and sign-off ``routing``, ``lvs``
+   * - F-2
+     - high
+     - 144 ``trace_*`` M6 pins an edge at 0.128 um pitch cross four M6 straps of the spine grid, so 40 to 44 trace bits would short to ``VDD`` or ``VSS``.
+     - The west and east pins skip the straps of their layer and sit on their layer's tracks.
+     - sign-off ``drc`` and ``lvs`` at the top
+   * - F-3
+     - medium
+     - The tile branch and the register tree part at the ``eclk`` port, so a path across a tile pin gets almost no common-path credit. With 5% derate on about 530 ps of clock at each end, such a path loses about 52 ps of setup at SS against the plan's data-only budget.
+     - Not changed in the tree. The routed figures decide: flat timing times every path across a tile pin with both clock paths derated, and sign-off times the top's side.
+     - ``tests/flat_timing``, ``tests/clock_arrival``
+   * - F-4
+     - low
+     - The clock-tree script stopped adding register-tree stages without measuring the last one, and never failed when the tile pins stayed late.
+     - The script measures again after the last stage and stops with an error when the tile pins come more than 15 ps after their target.
+     - engine clock-tree stage log
+   * - F-5
+     - high
+     - Edge pins placed at a fixed pitch from a centre point and SRAMs placed 2 um from the spine edge left pins off their routing tracks (``eclk`` 0.4 of an M7 pitch off, SRAM pins 10 nm off M4). Detailed routing stopped with ``DRT-0255`` on 31 such nets.
+     - Edge pins are snapped to their layer's tracks and SRAMs to a 48 nm grid in y, which puts every SRAM pin on an M4 track.
+     - engine detailed route
+

@@ -60,14 +60,32 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - not run
      - about 4,700 um2
      - ``engine/first_layout.rst``
-   * - engine, real tile views
-     - clock tree, routing started
-     - see the record
+   * - engine, real tile views, 60 um spine
+     - global route, stopped after 40 minutes
+     - +3.2 ps
      - -36.5 ps
      - +9.9 ps
-     - not yet
-     - not yet
+     - not reported
+     - not run
      - see the record
-     - ``engine/`` records
+     - ``engine/clock_tree.rst``
+   * - engine, 90 um spine, pins over the tiles
+     - global route
+     - not read
+     - not read
+     - not read
+     - 156 and 208 gcells
+     - not run
+     - not read
+     - ``engine/spine_routing.rst``
+   * - engine, 90 um spine, pins in the channels
+     - global route, detailed routing started
+     - +51.3 ps (path delay group)
+     - -19.8 ps
+     - +10.0 ps
+     - 0
+     - see the record
+     - 4,472 um2
+     - ``engine/spine_routing.rst``
 
 ``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the tile's recorded sign-off figures.

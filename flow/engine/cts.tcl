@@ -179,6 +179,15 @@ for {set stage 1} {$stage <= 4} {incr stage} {
   estimate_parasitics -placement
 }
 
+# Check the final lead of the tile pins
+lassign [arrival_stats $register_pins] register_mean
+lassign [arrival_stats $tile_pins] tile_mean
+set target [expr {$register_mean - $tile_insertion}]
+puts [format "== cts: final registers at %.1f ps, tile pins at %.1f ps, target %.1f ps" $register_mean $tile_mean $target]
+if {$tile_mean > $target + 15.0} {
+  error "cts: the tile pins come [format %.1f [expr {$tile_mean - $target}]] ps after their target"
+}
+
 # Report the arrivals of each sink group
 set out [open $reports/cts_latency.rpt w]
 set gated {}

@@ -79,14 +79,22 @@ foreach index {0 1 2 3} {
   place_macro -macro_name u_tile[expr {$index + 4}] -location [list $x 0] -orientation MX -exact
 }
 
-# Block M1 to M6 over the whole outline of every tile, whose abstract leaves
-# its 1.08 um margins open. A pin at the die edge could otherwise leave on M6
-# along the margin, and those nets crowded the margin beside the centre channel.
+# Block M1 to M6 over every tile, whose abstract leaves its 1.08 um margins
+# open, but keep 2 um open along the edge that faces the spine, where the
+# tile's pins are.
 set tech [ord::get_db_tech]
+set open_edge [dbu 2.0]
 foreach tile $tiles {
   set box [$tile getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  if {[$tile getOrient] eq "R0"} {
+    set y0 [expr {$y0 + $open_edge}]
+  } else {
+    set y1 [expr {$y1 - $open_edge}]
+  }
   foreach layer {M1 M2 M3 M4 M5 M6} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
   }
 }
 
@@ -129,6 +137,10 @@ foreach index {0 1 2 3 4 5 6 7} {
   } else {
     set y [expr {$spine_y0 + $sram_gap}]
   }
+
+  # Put the SRAM's M4 pins on M4 tracks: each pin is a 24 nm square at the
+  # edge, and off its track some pins had no access path.
+  set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
   set sram_a [$block findInst u_pair$index/u_sram_a.u_ram]
   set sram_b [$block findInst u_pair$index/u_sram_b.u_ram]
   set xa [snap [expr {$centre - $pair_channel / 2 - $sram_w}]]

@@ -35,6 +35,29 @@ proc clear_of_straps {layer x} {
   return $x
 }
 
+# Snap a coordinate to the nearest routing track of a layer. A pin off its
+# track leaves the detailed router no access path at the die edge.
+array set track_offset {M3 0.009 M4 0.012 M5 0.012 M6 0.016 M7 0.016}
+array set track_pitch {M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+proc on_track {layer value {round round}} {
+  global track_offset track_pitch
+  set ratio [expr {($value - $track_offset($layer)) / $track_pitch($layer)}]
+  set steps [expr {$round eq "ceil" ? ceil($ratio - 1e-6) : round($ratio)}]
+  return [expr {$track_offset($layer) + $steps * $track_pitch($layer)}]
+}
+
+# Move a pin's x to the first track of its layer at or after x that keeps clear
+# of the straps.
+proc free_track {layer x} {
+  while {1} {
+    set clear [on_track $layer [clear_of_straps $layer $x] ceil]
+    if {abs($clear - $x) < 1e-6} {
+      return $x
+    }
+    set x $clear
+  }
+}
+
 # Place north or south ports across the mouth of a channel between two tiles,
 # each on whichever of M3, M5 and M7 has the next free place. GlobalRoute
 # counts M7 over a tile's abstract as full, so a pin over a tile has no way to
@@ -44,11 +67,11 @@ proc channel_pins {ports edge x0 x1} {
   set y [expr {$edge eq "south" ? 0.2 : $die_h - 0.2}]
   array set width {M3 0.036 M5 0.048 M7 0.064}
   array set pitch {M3 0.216 M5 0.24 M7 0.32}
-  array set next [list M3 [expr {$x0 + 0.5}] M5 [expr {$x0 + 0.5}] M7 [expr {$x0 + 0.5}]]
+  array set next [list M3 [on_track M3 [expr {$x0 + 0.5}]] M5 [on_track M5 [expr {$x0 + 0.5}]] M7 [on_track M7 [expr {$x0 + 0.5}]]]
   foreach port $ports {
     set best ""
     foreach layer {M3 M5 M7} {
-      set next($layer) [clear_of_straps $layer $next($layer)]
+      set next($layer) [free_track $layer $next($layer)]
       if {$best eq "" || $next($layer) < $next($best)} {
         set best $layer
       }
@@ -61,15 +84,42 @@ proc channel_pins {ports edge x0 x1} {
   }
 }
 
+# Collect the y spans of the horizontal power straps that reach the west or
+# east edge, by layer.
+array set side_spans {M4 {} M6 {}}
+foreach net {VDD VDD_EV VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {![info exists side_spans($layer)]} continue
+      if {[$box xMin] > [dbu 1.0] && [$box xMax] < [dbu [expr {$die_w - 1.0}]]} continue
+      lappend side_spans($layer) [list [um [$box yMin]] [um [$box yMax]]]
+    }
+  }
+}
+
 # Place ports in a row along the west or east edge, centred on a point, one
-# pin every pitch.
+# pin every pitch on the layer's tracks, skipping the straps of that layer.
 proc side_pins {ports edge layer centre pitch} {
-  global die_w
-  set first [expr {$centre - $pitch * ([llength $ports] - 1) / 2.0}]
+  global die_w side_spans
+  set half [expr {0.024 + 0.1}]
+  set y [on_track $layer [expr {$centre - $pitch * ([llength $ports] - 1) / 2.0}]]
   set x [expr {$edge eq "west" ? 0.2 : $die_w - 0.2}]
   foreach port $ports {
-    place_pin -pin_name $port -layer $layer -location [list $x $first] -pin_size {0.4 0.048} -placed_status
-    set first [expr {$first + $pitch}]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach span $side_spans($layer) {
+        lassign $span y0 y1
+        if {$y + $half > $y0 && $y - $half < $y1} {
+          set y [on_track $layer [expr {$y1 + $half + 0.032}]]
+          set moved 1
+        }
+      }
+    }
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size {0.4 0.048} -placed_status
+    set y [expr {$y + $pitch}]
   }
 }
 
@@ -94,7 +144,7 @@ lassign [lindex $channels 0] west_x0 west_x1
 
 # Put eclk on M7 in the middle of the centre channel, where its trunk climbs to
 # the spine, and keep the other M7 pins clear of it.
-set eclk_x [clear_of_straps M7 [expr {($centre_x0 + $centre_x1) / 2.0}]]
+set eclk_x [free_track M7 [expr {($centre_x0 + $centre_x1) / 2.0}]]
 place_pin -pin_name eclk -layer M7 -location [list $eclk_x 0.2] -pin_size {0.064 0.4} -placed_status
 lappend strap_spans(M7) [list [expr {$eclk_x - 0.1}] [expr {$eclk_x + 0.1}]]
 

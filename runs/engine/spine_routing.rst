@@ -97,3 +97,27 @@ on its parasitics the stage reported, at the flow's own estimate::
    grt wns_SS_ps=51.3 hold_SS_ps=11.4 wns_FF_ps=326.0 hold_FF_ps=10.0 tns_ps=-19.8 ... overflow=0
 
 and detailed routing started.
+
+First detailed route
+--------------------
+
+Detailed routing of that database stopped in its first iteration, after 18
+minutes, on nets that the maze router could not join to their pins::
+
+   Failed to find a path between pin u_pair4/u_sram_b.u_ram/rd_out[47] and source aps:
+   ( 308 382 3 ) (Idx) / ( 47880 87948 ) (coords)
+   [ERROR DRT-0255] Maze Route cannot find path of net u_pair4/rdata_b\[47\] in worker of routeBox ( 47880 87780 ) ( 51870 91770 ).
+
+Of the 31 nets named, 18 ended on SRAM pins and 13 on edge pins. Both kinds of
+pin sat off their routing tracks. The SRAM's signal pins are 24 nm squares on
+M4 at its edge, and with the SRAM 2 um above the spine edge their centres lay
+10 nm off the M4 tracks. The edge pins were placed at a fixed pitch from a
+centre point, so ``eclk``, for example, was 0.4 of an M7 pitch off its track.
+The SRAMs are now placed on a 48 nm grid in y, which puts every SRAM pin on an
+M4 track, and every edge pin is snapped to a track of its layer. A check of
+the new floorplan found all 802 signal pins on their tracks.
+
+The same round moved the trace pins on M6 clear of the spine's M6 straps,
+where 40 to 44 of them would have shorted to a supply, and reopened the
+tile's spine-facing edge (2 um) in the M1 to M6 blockage, so that the tile's
+own pins stay reachable.
