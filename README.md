@@ -6,7 +6,7 @@ kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emul
 
 The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png).
 
-**Status: the engine is not signed off.** The evaluator tile gives SIGNOFF PASS on its whole run. The engine top is placed and its clock tree is built, but its global route overflows in the spine, so it has no routed database and its whole sign-off run has not been made. Every open item is in `signoff/pending`. The figures below come from the runs named in the last column, on commit 9bebe7e unless another is named.
+**Status: the engine is not signed off.** The evaluator tile gives SIGNOFF PASS on its whole run, last made on commit 6ad7fff with the RTL unchanged since. The engine top now routes globally without overflow on a 90 um spine with its edge pins in the channels between tiles, and its detailed routing is the stage in progress. It has no final database or GDS yet, so its whole sign-off run has not been made. Every open item is in `signoff/pending`. The figures below come from the runs named in the last column.
 
 ## Targets
 
@@ -16,9 +16,9 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png).
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run signoff/sle_tile.toml`, [record](runs/tile/signoff.rst) |
 | Engine sign-off | SIGNOFF PASS | not run: no routed engine | open, `signoff/pending` |
 | Tile setup at SS and hold at FF | no violation | +22.1 ps and +4.9 ps, both modes | tile sign-off run |
-| Engine setup and hold, every mode | no violation | after the clock tree, flow estimate: TNS -36.5 ps at SS, hold +9.9 ps at FF with 2,798 hold buffers | engine flow, [record](runs/engine/clock_tree.rst) |
+| Engine setup and hold, every mode | no violation | after global routing, flow estimate: worst eclk path -57.1 ps at SS (host read return), TNS -1,478 ps, hold +9.9 ps at FF | engine flow on commit 08ee0b0, [record](runs/engine/spine_routing.rst) |
 | Tile cells | about 26,000 (limit 52,000) | 22,497 synthesized, 20,752 placed | tile sign-off run |
-| Engine top cells | about 15,000 (limit 30,000) | 22,729 synthesized, 33,589 after the clock tree | engine flow |
+| Engine top cells | about 15,000 (limit 30,000) | 22,643 synthesized (22,619 cells, 16 SRAMs, 8 tiles), 34,636 after the clock tree | engine flow on commit 08ee0b0 |
 | SLVT share | at most 25% | 0% (tile uses LVT and RVT) | `scripts/vt_mix.tcl` on the final tile |
 | Static IR, tile | 0.5% at measured power | 0.25% (1.76 mV) | tile sign-off run |
 | Static IR, engine top | 1.9% at measured power | not measured | open |
@@ -33,10 +33,12 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png).
 
 ## Open items
 
-- The engine's routing. Every top cell sits in the 60 um spine at 78.6% utilization, the tiles block M1 to M6 and M7 over the tiles carries power straps, so global routing overflows. The placement or the M7 plan must change before detailed routing. The final database, GDS, views and whole sign-off run of the engine follow from that.
-- Port-register skew at the engine: the eclk registers span 421 to 510 ps at SS after the tree, so some port registers may fall outside the 30 ps rule. The tiles lead the registers by 195 ps against their 218 ps insertion delay.
+- The engine's detailed routing, final database, GDS and whole sign-off run. Global routing is clean (no overflow) since the spine grew to 90 um and the edge pins moved into the channels (design review F-1 to F-5, [record](runs/engine/spine_routing.rst)).
+- Engine setup after global routing: the host read return from each SRAM pair to `u_host_port.rsp_rdata` misses by up to 57 ps at SS (a 135 um wire and a five-level OR tree), and `resp_ready` into the response queue by up to 26 ps. Either a post-route ECO or one more register stage in the read return is needed, and the RTL is not frozen until that is settled.
+- Paths across a tile pin get almost no common-path credit, because the tile branch leaves the clock tree at the port (review F-3). Flat timing and the clock arrival check decide whether the tile's port budget still holds.
+- Port-register skew at the engine: after the tree the eclk registers span 488 to 603 ps at SS around a mean of 534 ps, so some port registers may fall outside the 30 ps rule.
 - The plan makes `ahb_hreadyout` and `ahb_hresp` follow the raw `frst_n` pin at once. That combinational path cannot meet the specification's 1.0 ns bound on asynchronous inputs together with the 1.0 ns AHB-Lite output budget, so it is expected to stay an open slack item.
-- Flat timing across both levels, the engine's scan shift and its threshold mix wait for the routed engine.
+- Flat timing across both levels, the clock arrival check across them, the engine's scan shift and its threshold mix wait for the routed engine.
 - Three tile mutants survive; each is argued in the verification record as invisible at the ports, without a formal proof.
 - Hold inside the tile is +4.9 ps, at the bottom of the 4 to 6 ps that flat timing can take away.
 
