@@ -68,10 +68,12 @@ set_output_delay {*}$fabric_outside -max 4000 $fclk_outputs
 set_output_delay {*}$fabric_outside -min 0 $fclk_outputs
 
 # shift and shift_fclk crossings
-# Bound each crossing to 1 ns and drop its hold check, because the functional
-# crossings between the two ports keep their synchronizers in shift mode too.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks shift] -to [get_clocks shift_fclk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks shift_fclk] -to [get_clocks shift]
+# Bound each crossing between registers to 1 ns and drop its hold check,
+# because the functional crossings keep their synchronizers in shift mode too.
+# The bound starts at registers only: scan_en carries a 4 ns input delay on both
+# clocks, and a bound from the clocks themselves capped it at 1 ns in total.
+set_max_delay -ignore_clock_latency 1000 -from [all_registers -clock shift] -to [get_clocks shift_fclk]
+set_max_delay -ignore_clock_latency 1000 -from [all_registers -clock shift_fclk] -to [get_clocks shift]
 set_false_path -hold -from [get_clocks shift] -to [get_clocks shift_fclk]
 set_false_path -hold -from [get_clocks shift_fclk] -to [get_clocks shift]
 

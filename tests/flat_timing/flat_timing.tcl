@@ -31,7 +31,10 @@ if {$::env(FLAT_ENGINE_SPEF) ne ""} {
   puts "flat-timing: $mode $corner: read $::env(FLAT_ENGINE_SPEF) and $::env(FLAT_TILE_SPEF)"
 }
 
-# Read the mode's constraints, then hold every clock propagated and 5% derates
+# Read the mode's constraints with the clock tree counted as built, so that port
+# delays count from the mean register arrival as they do at sign-off, then hold
+# every clock propagated and 5% derates
+set ::clock_tree_built 1
 foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
 }

@@ -2,6 +2,8 @@
 # Flat timing of the engine with its tiles
 #
 # run.sh [--corner SS|FF] [--small]
+# FLAT_MODES="shift" times only the listed modes, and the run then ends as
+# PARTIAL with a failing exit.
 # Each mode and corner runs in an sta session of its own. The modes are those
 # of signoff/sle_engine.toml, else the one of designs/sle_engine.json. --small
 # times the small scan netlists without parasitics, to try the script.
@@ -18,7 +20,7 @@ while [[ $# -gt 0 ]]; do
   esac
 done
 
-out=build/own/flat_timing
+out=${FLAT_OUT_DIR:-build/own/flat_timing}
 engine_netlist=${FLAT_ENGINE_NETLIST:-build/engine/6_final.v}
 tile_netlist=${FLAT_TILE_NETLIST:-build/tile/6_final.v}
 if [[ $small -eq 1 ]]; then
@@ -78,11 +80,12 @@ if [[ ${#modes[@]} -eq 0 ]]; then
 fi
 
 failed=0
+left_out=0
 for corner in $corners; do
   engine_spef=""
   tile_spef=""
   if [[ $small -eq 0 ]]; then
-    engine_spef=$(parasitics sle_engine "$corner" build/engine/6_final.spef)
+    engine_spef=${FLAT_ENGINE_SPEF:-$(parasitics sle_engine "$corner" build/engine/6_final.spef)}
     tile_spef=$(parasitics sle_tile "$corner" build/tile/6_final.spef)
     if [[ -z $engine_spef || -z $tile_spef ]]; then
       echo "flat-timing: $corner: FAIL: parasitics missing (engine '${engine_spef}', tile '${tile_spef}')"
@@ -95,6 +98,11 @@ for corner in $corners; do
   fi
   for entry in "${modes[@]}"; do
     IFS=$'\t' read -r mode sdc variables <<< "$entry"
+    if [[ -n ${FLAT_MODES:-} && " $FLAT_MODES " != *" $mode "* ]]; then
+      echo "flat-timing: $mode $corner: left out by FLAT_MODES"
+      left_out=1
+      continue
+    fi
     echo "flat-timing: $mode $corner: sta session, SDC $sdc"
     start=$SECONDS
     if env $variables SIGNOFF_MODE="$mode" SIGNOFF_CORNER="$corner" ENGINE_MODE="$mode" \
@@ -114,6 +122,10 @@ done
 
 if [[ $failed -ne 0 ]]; then
   echo "flat-timing: FAIL"
+  exit 1
+fi
+if [[ $left_out -ne 0 ]]; then
+  echo "flat-timing: PARTIAL: the modes timed passed, but FLAT_MODES left some out"
   exit 1
 fi
 echo "flat-timing: PASS"

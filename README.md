@@ -19,14 +19,16 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png).
 | Engine setup and hold, every mode | no violation | after global routing, flow estimate: worst eclk path -57.1 ps at SS (host read return), TNS -1,478 ps, hold +9.9 ps at FF | engine flow on commit 08ee0b0, [record](runs/engine/spine_routing.rst) |
 | Tile cells | about 26,000 (limit 52,000) | 22,497 synthesized, 20,752 placed | tile sign-off run |
 | Engine top cells | about 15,000 (limit 30,000) | 22,643 synthesized (22,619 cells, 16 SRAMs, 8 tiles), 34,636 after the clock tree | engine flow on commit 08ee0b0 |
-| SLVT share | at most 25% | 0% (tile uses LVT and RVT) | `scripts/vt_mix.tcl` on the final tile |
+| SLVT share | at most 25% | 0% at both levels (LVT and RVT only) | `scripts/vt_mix.tcl`, on the final tile and the globally routed engine |
 | Static IR, tile | 0.5% at measured power | 0.25% (1.76 mV) | tile sign-off run |
 | Static IR, engine top | 1.9% at measured power | not measured | open |
 | Record write to a later read | at most 4 cycles | 1 cycle (the next group) | design, held by the reference model |
 | Boundary value to destination | at most 5 cycles | 5 cycles from the beat select | design, bench `boundary` |
 | Changed flags to every tile's stop | at most 4 cycles | 4 cycles | design, bench against the model |
 | Four-state run with isolation on | no unknown top flop or output | passes | `tests/four_state/run.sh` |
-| Scan shift through every chain | every chain shifts | tile: 2 chains of 1,146 flops pass; engine: not run | `tests/scan_shift/run.sh` |
+| Scan shift through every chain | every chain shifts, `rail_req` high, no SRAM enable | tile: 2 chains of 1,146 flops pass; engine: 22 chains pass on the netlist of the globally routed database | `tests/scan_shift/run.sh`, [record](runs/engine/first_pass.rst) |
+| Flat timing across tile pins, every mode, SS and FF | no violation | worst setup +0.7 ps (SS), worst hold +8.5 ps (FF), with estimated top-level wires; shift passes after a constraint fix | `tests/flat_timing/run.sh`, [record](runs/engine/first_pass.rst) |
+| Tile against spine register arrival | within 30 ps for every copy | -15.8 to +1.9 ps at SS, +2.9 to +18.1 ps at FF, estimated wires | `tests/clock_arrival/run.sh` |
 | Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | pass at both levels (engine 30 and 20, tile 28 and 19) | [record](runs/verification.rst) |
 
 `NODES` is 160, the top of its accepted range, because 128 entries gave 17,674 tile cells against the plan's 26,000. No logic was added to reach the planned size.
