@@ -79,13 +79,22 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - not read
      - ``engine/spine_routing.rst``
    * - engine, 90 um spine, pins in the channels
-     - global route, detailed routing started
+     - detailed route, stopped with DRT-0255 (pins off track)
      - +51.3 ps (path delay group)
      - -19.8 ps
      - +10.0 ps
      - 0
-     - see the record
+     - not reported
      - 4,472 um2
      - ``engine/spine_routing.rst``
+   * - engine, pins and SRAMs on track (commit 08ee0b0)
+     - detailed route, stopped in its second iteration
+     - -57.1 ps (eclk, at global route)
+     - -1,478 ps
+     - +9.9 ps
+     - 0
+     - 15,681 (second iteration, 40%)
+     - 4,492 um2
+     - ``engine/first_pass.rst``
 
 ``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the tile's recorded sign-off figures.

@@ -15,7 +15,7 @@ ${PYTHON_EXE:-python3} "$FLOW_HOME/util/generate_klayout_tech.py" \
 
 # Merge the cells and the tile. The SRAMs have an abstract only and stay empty.
 echo "stream: $build/6_final.def -> $build/6_final.gds"
-klayout -zz -rd design_name=sle_engine -rd in_def="$build/6_final.def" -rd in_files="$gds_files" \
+GDS_ALLOW_EMPTY="fakeram7_128x64" klayout -zz -rd design_name=sle_engine -rd in_def="$build/6_final.def" -rd in_files="$gds_files" \
   -rd seal_file="" -rd out_file="$build/6_final.gds" -rd tech_file="$tech" -rd layer_map="" \
-  -rd allow_empty="fakeram7_128x64" -r "$FLOW_HOME/util/def2stream.py"
+  -r "$FLOW_HOME/util/def2stream.py"
 echo "stream: done"

@@ -18,12 +18,20 @@ about 5 minutes for every tenth of the die::
        Completing 40% with 15681 violations.
 
 At that rate the run would not converge within the working session, and a
-stopped session ends every run, so it was stopped after 70 minutes. The
-violation count was still about 15,700, so the routed engine, its GDS and its
-whole sign-off run remain open. The next run should start from the saved
-global-route database (``5_1_grt.odb``) with the whole machine, and the
-violations of its first iterations should be read by region before more
-iterations are spent.
+stopped session ends every run, so it was stopped after 70 minutes. A second
+run from the saved global-route database (``5_1_grt.odb``), with 11 threads
+and the iteration limit set to 1 to reach a first GDS, ended its first
+iteration after 30 minutes with more violations than the 8-thread run::
+
+   [INFO DRT-0199]   Number of violations = 19566.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+The limit of 1 still runs a second iteration, which would have ended too late
+for the GDS and the sign-off run, so this run was stopped as well. The routed
+engine, its GDS and its whole sign-off run remain open. The next run should
+route from ``5_1_grt.odb`` with the whole machine, and the violations of its
+first iterations should be read by region (the route report lists each with
+its layer and box) before more iterations are spent.
 
 Checks across both levels
 -------------------------

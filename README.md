@@ -2,11 +2,11 @@
 
 kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emulator. It holds a compiled graph of up to 4,096 switch records in 16 SRAMs and resolves 32 of them in every cycle of its 1.0 GHz clock, in eight evaluator tiles (`sle_tile`) around a spine with the graph store, crossbar, sequencer and AHB-Lite slave (`sle_engine`). It is built in ASAP7 as two hardened levels, and the tiles run on their own switched rail, `VDD_EV`.
 
-![The engine after the clock tree: eight tiles (blue) either side of the spine with the 16 SRAMs (orange)](runs/engine/sle_engine_cts.png)
+![The engine after global routing, before detailed routing: eight tiles (blue) either side of the 90 um spine with the 16 SRAMs (orange), the power grid and the top's cells](runs/engine/sle_engine_global_route.png)
 
 The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png).
 
-**Status: the engine is not signed off.** The evaluator tile gives SIGNOFF PASS on its whole run, last made on commit 6ad7fff with the RTL unchanged since. The engine top now routes globally without overflow on a 90 um spine with its edge pins in the channels between tiles, and its detailed routing is the stage in progress. It has no final database or GDS yet, so its whole sign-off run has not been made. Every open item is in `signoff/pending`. The figures below come from the runs named in the last column.
+**Status: the engine is not signed off.** The evaluator tile gives SIGNOFF PASS on its whole run, last made on commit 6ad7fff with the RTL unchanged since. The engine top routes globally without overflow on a 90 um spine with its edge pins in the channels between tiles (commit 08ee0b0). Its detailed routing was started and stopped unconverged (about 15,700 violations in its second iteration), so it has no final database or GDS, and its whole sign-off run has not been made. The project's own checks across both levels ran on the globally routed engine with estimated top-level wires and pass. Every open item is in `signoff/pending`. The figures below come from the runs named in the last column.
 
 ## Targets
 
@@ -35,12 +35,13 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png).
 
 ## Open items
 
-- The engine's detailed routing, final database, GDS and whole sign-off run. Global routing is clean (no overflow) since the spine grew to 90 um and the edge pins moved into the channels (design review F-1 to F-5, [record](runs/engine/spine_routing.rst)).
+- The engine's detailed routing, final database, GDS and whole sign-off run. Global routing is clean since the spine grew to 90 um and the edge pins moved into the channels (design review F-1 to F-5, [record](runs/engine/spine_routing.rst)). Detailed routing needs a run of about two hours from the saved global-route database, with its violations read by region after the first iterations ([record](runs/engine/first_pass.rst)).
 - Engine setup after global routing: the host read return from each SRAM pair to `u_host_port.rsp_rdata` misses by up to 57 ps at SS (a 135 um wire and a five-level OR tree), and `resp_ready` into the response queue by up to 26 ps. Either a post-route ECO or one more register stage in the read return is needed, and the RTL is not frozen until that is settled.
-- Paths across a tile pin get almost no common-path credit, because the tile branch leaves the clock tree at the port (review F-3). Flat timing and the clock arrival check decide whether the tile's port budget still holds.
+- Paths across a tile pin get almost no common-path credit, because the tile branch leaves the clock tree at the port (review F-3). Flat timing with estimated wires gives those paths +0.7 ps of setup at SS, so the tile's port budget holds with nothing to spare until extracted wires confirm it.
 - Port-register skew at the engine: after the tree the eclk registers span 488 to 603 ps at SS around a mean of 534 ps, so some port registers may fall outside the 30 ps rule.
 - The plan makes `ahb_hreadyout` and `ahb_hresp` follow the raw `frst_n` pin at once. That combinational path cannot meet the specification's 1.0 ns bound on asynchronous inputs together with the 1.0 ns AHB-Lite output budget, so it is expected to stay an open slack item.
-- Flat timing across both levels, the clock arrival check across them, the engine's scan shift and its threshold mix wait for the routed engine.
+- Flat timing, the clock arrival check, the engine's scan shift and its threshold mix passed on the globally routed engine with estimated wires; they must run again on the final netlist and extracted parasitics.
+- RTL freeze is not declared: the routed timing of the host read return decides between an ECO and one more register stage.
 - Three tile mutants survive; each is argued in the verification record as invisible at the ports, without a formal proof.
 - Hold inside the tile is +4.9 ps, at the bottom of the 4 to 6 ps that flat timing can take away.
 
