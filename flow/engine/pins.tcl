@@ -1,17 +1,24 @@
 # Engine pins
 
-# Collect the x spans of the vertical power straps that reach the north or
-# south edge, by layer. The pins are placed after the grid so that none lands
-# on a strap.
+# Collect the spans of the power straps that reach a die edge, by layer: x
+# spans of vertical straps at the north and south edges, and y spans of
+# horizontal straps at the west and east edges. The pins are placed after the
+# grid so that none lands on a strap.
 array set strap_spans {M3 {} M5 {} M7 {}}
+array set side_spans {M4 {} M6 {}}
 foreach net {VDD VDD_EV VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} continue
       set layer [[$box getTechLayer] getName]
-      if {![info exists strap_spans($layer)]} continue
-      if {[$box yMin] > [dbu 1.0] && [$box yMax] < [dbu [expr {$die_h - 1.0}]]} continue
-      lappend strap_spans($layer) [list [um [$box xMin]] [um [$box xMax]]]
+      set north_south [expr {[$box yMin] <= [dbu 1.0] || [$box yMax] >= [dbu [expr {$die_h - 1.0}]]}]
+      set west_east [expr {[$box xMin] <= [dbu 1.0] || [$box xMax] >= [dbu [expr {$die_w - 1.0}]]}]
+      if {[info exists strap_spans($layer)] && $north_south} {
+        lappend strap_spans($layer) [list [um [$box xMin]] [um [$box xMax]]]
+      }
+      if {[info exists side_spans($layer)] && $west_east} {
+        lappend side_spans($layer) [list [um [$box yMin]] [um [$box yMax]]]
+      }
     }
   }
 }
@@ -81,21 +88,6 @@ proc channel_pins {ports edge x0 x1} {
     }
     place_pin -pin_name $port -layer $best -location [list $next($best) $y] -pin_size [list $width($best) 0.4] -placed_status
     set next($best) [expr {$next($best) + $pitch($best)}]
-  }
-}
-
-# Collect the y spans of the horizontal power straps that reach the west or
-# east edge, by layer.
-array set side_spans {M4 {} M6 {}}
-foreach net {VDD VDD_EV VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      set layer [[$box getTechLayer] getName]
-      if {![info exists side_spans($layer)]} continue
-      if {[$box xMin] > [dbu 1.0] && [$box xMax] < [dbu [expr {$die_w - 1.0}]]} continue
-      lappend side_spans($layer) [list [um [$box yMin]] [um [$box yMax]]]
-    }
   }
 }
 
