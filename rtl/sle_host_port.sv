@@ -24,8 +24,8 @@ module sle_host_port
   output logic host_sram_b,
   output logic [6:0] host_word,
   output logic merge_write,
-  output logic merge_forward,
-  output logic merge_record,
+  output logic merge_forward_next,
+  output logic merge_record_next,
   output logic [6:0] merge_word,
   output logic [31:0] merge_data,
   input  logic [TILES*32-1:0] host_records
@@ -66,10 +66,8 @@ module sle_host_port
   logic st3_forward_q;
   logic st4_valid_q;
   logic st4_write_q;
-  logic st4_record_q;
   logic [6:0] st4_word_q;
   logic [31:0] st4_wdata_q;
-  logic st4_forward_q;
 
   logic read_busy;
   logic graph_busy;
@@ -179,10 +177,8 @@ module sle_host_port
       st3_forward_q <= 1'b0;
       st4_valid_q <= 1'b0;
       st4_write_q <= 1'b0;
-      st4_record_q <= 1'b0;
       st4_word_q <= '0;
       st4_wdata_q <= '0;
-      st4_forward_q <= 1'b0;
     end else begin
       st1_valid_q <= issue;
       st1_write_q <= held_write_q;
@@ -203,10 +199,8 @@ module sle_host_port
       st3_forward_q <= st2_forward_q;
       st4_valid_q <= st3_valid_q;
       st4_write_q <= st3_write_q;
-      st4_record_q <= st3_record_q;
       st4_word_q <= st3_word_q;
       st4_wdata_q <= st3_wdata_q;
-      st4_forward_q <= st3_forward_q;
     end
   end
 
@@ -224,8 +218,10 @@ module sle_host_port
 
   // write-back and record select, three cycles after the read
   assign merge_write = st4_valid_q & st4_write_q;
-  assign merge_forward = st4_forward_q;
-  assign merge_record = st4_record_q;
+  // The pairs take the forward and record selects a cycle early and hold
+  // their own copies, so that the host read return does not start here.
+  assign merge_forward_next = st3_forward_q;
+  assign merge_record_next = st3_record_q;
   assign merge_word = st4_word_q;
   assign merge_data = st4_wdata_q;
 

@@ -43,17 +43,26 @@ module sle_resp_fifo (
     .gated_clk(data_clk)
   );
 
+  // Each slot's next value is formed for both outcomes of the pop from the
+  // registered fill state, and resp_ready, which arrives late from the port,
+  // only picks between the two at the end.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
-    logic write_here;
+    logic push_if_pop;
+    logic push_if_stay;
     logic [39:0] shifted;
+    logic [39:0] next_if_pop;
+    logic [39:0] next_if_stay;
 
     // a push lands in the first free slot after the pop
     if (slot == 0) begin : g_first
-      assign write_here = pop ? ~filled_q[1] : ~filled_q[0];
+      assign push_if_pop = ~filled_q[1];
+      assign push_if_stay = ~filled_q[0];
     end else if (slot == DEPTH - 1) begin : g_last
-      assign write_here = pop ? filled_q[slot] : filled_q[slot-1] & ~filled_q[slot];
+      assign push_if_pop = filled_q[slot];
+      assign push_if_stay = filled_q[slot-1] & ~filled_q[slot];
     end else begin : g_middle
-      assign write_here = pop ? filled_q[slot] & ~filled_q[slot+1] : filled_q[slot-1] & ~filled_q[slot];
+      assign push_if_pop = filled_q[slot] & ~filled_q[slot+1];
+      assign push_if_stay = filled_q[slot-1] & ~filled_q[slot];
     end
 
     if (slot == DEPTH - 1) begin : g_top
@@ -62,13 +71,16 @@ module sle_resp_fifo (
       assign shifted = entry_q[slot+1];
     end
 
+    assign next_if_pop = (push && push_if_pop) ? push_data : shifted;
+    assign next_if_stay = (push && push_if_stay) ? push_data : entry_q[slot];
+
     always_ff @(posedge data_clk) begin
       if (!rst_n || flush) begin
         entry_q[slot] <= '0;
-      end else if (push && write_here) begin
-        entry_q[slot] <= push_data;
       end else if (pop) begin
-        entry_q[slot] <= shifted;
+        entry_q[slot] <= next_if_pop;
+      end else begin
+        entry_q[slot] <= next_if_stay;
       end
     end
   end

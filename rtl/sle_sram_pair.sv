@@ -14,8 +14,8 @@ module sle_sram_pair (
   input  logic host_sram_b,
   input  logic [6:0] host_word,
   input  logic merge_write,
-  input  logic merge_forward,
-  input  logic merge_record,
+  input  logic merge_forward_next,
+  input  logic merge_record_next,
   input  logic [6:0] merge_word,
   input  logic [31:0] merge_data,
   output logic [31:0] host_record,
@@ -56,6 +56,8 @@ module sle_sram_pair (
   logic host_a3_q;
   logic host_b3_q;
   logic [127:0] rec_q;
+  logic merge_forward;
+  logic merge_record;
 
   logic [63:0] old_word;
   logic [63:0] merged_word;
@@ -162,11 +164,18 @@ module sle_sram_pair (
     .gated_clk(rec_clk)
   );
 
+  // The merge selects arrive one cycle ahead and are held here with the
+  // records: a host read loads both in its second stage and uses them in its
+  // third, so the copies equal the host port's fourth stage whenever used.
   always_ff @(posedge rec_clk) begin
     if (!rst_n) begin
       rec_q <= '0;
+      merge_forward <= 1'b0;
+      merge_record <= 1'b0;
     end else begin
       rec_q <= {rdata_b, rdata_a};
+      merge_forward <= merge_forward_next;
+      merge_record <= merge_record_next;
     end
   end
 

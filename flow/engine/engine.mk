@@ -50,7 +50,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	ENGINE_RTL_FILES="$(abspath $(ENGINE_RTL_FILES))" \
 	DONT_USE_CELLS="$(ENGINE_SYNTH_DONT_USE)" NUM_CORES=$(THREADS)
 
-.PHONY: engine engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-views engine-early engine-sources engine-image
+.PHONY: engine engine-synth engine-floorplan engine-place engine-cts engine-route engine-eco engine-final engine-views engine-early engine-sources engine-image
 
 engine: engine-final
 
@@ -85,9 +85,17 @@ engine-route: engine-cts
 		-o "$(ENGINE_BUILD)/5_route.odb" \
 		-- $(ENGINE_OPENROAD) flow/engine/route.tcl
 
-engine-final: engine-route
+# Timing ECO on the routed database, on its extracted wires
+engine-eco: engine-route
+	@$(ENGINE_RUN) -n eco \
+		-i "$(ENGINE_BUILD)/5_route.odb flow/engine/extract.tcl flow/engine/eco.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
+		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_ITERATIONS)" \
+		-o "$(ENGINE_BUILD)/5_eco.odb" \
+		-- sh -c 'ENGINE_EXTRACT_ODB=$(ENGINE_BUILD)/5_route.odb ENGINE_EXTRACT_SPEF=$(ENGINE_BUILD)/5_route.spef $(ENGINE_OPENROAD) flow/engine/extract.tcl && $(ENGINE_OPENROAD) flow/engine/eco.tcl'
+
+engine-final: engine-eco
 	@$(ENGINE_RUN) -n final \
-		-i "$(ENGINE_BUILD)/5_route.odb flow/engine/final.tcl flow/engine/stream_gds.sh $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
+		-i "$(ENGINE_BUILD)/5_eco.odb flow/engine/final.tcl flow/engine/stream_gds.sh $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
 		-s "$(ENGINE_VT)" -o "$(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.gds $(ENGINE_BUILD)/6_final.spef" \
 		-- sh -c '$(ENGINE_OPENROAD) flow/engine/final.tcl && flow/engine/stream_gds.sh $(ENGINE_BUILD) "$(ENGINE_LEFS)" "$(ENGINE_GDS)"'
 

@@ -51,7 +51,7 @@ if {$overflow > 0 || $wns < $::env(ENGINE_ROUTE_MAX_WNS)} {
 }
 
 # Route in detail
-detailed_route -output_drc $reports/route_drc.rpt \
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(ENGINE_ROUTE_ITERATIONS) -verbose 1
 set drc 0
 if {[file exists $reports/route_drc.rpt]} {
