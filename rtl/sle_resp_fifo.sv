@@ -36,9 +36,12 @@ module sle_resp_fifo (
     end
   end
 
+  // The entries are clocked whenever slot 0 is filled, not only on a pop, so
+  // that resp_ready does not reach the clock gate's enable; without a pop or
+  // a push every entry reloads its own value.
   sle_clock_gate u_data_gate (
     .clk(clk),
-    .enable(push | pop | flush | ~rst_n),
+    .enable(push | filled_q[0] | flush | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(data_clk)
   );

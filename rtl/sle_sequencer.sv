@@ -165,6 +165,8 @@ module sle_sequencer
   logic [5:0] resp_issued_q;
   logic [5:0] resp_left_q;
   logic [3:0] outstanding_q;
+  logic [3:0] outstanding_kept;
+  logic [3:0] outstanding_dropped;
   logic resp_can_issue;
   logic resp_last_taken;
   logic [4:0] resp_source;
@@ -428,6 +430,11 @@ module sle_sequencer
   assign resp_can_issue = in_response & (resp_issued_q != resp_beats_q) & ~outstanding_q[3];
   assign resp_last_taken = in_response & resp_taken & (resp_left_q == 6'd1);
 
+  // Both next credit counts are formed from registers, and resp_taken, which
+  // follows the resp_ready pin late in the cycle, only picks one of them.
+  assign outstanding_kept = outstanding_q + {3'd0, resp_can_issue};
+  assign outstanding_dropped = outstanding_kept - 4'd1;
+
   assign step_end = abort_now | (stop_now & (abort_pending_q | (resp_beats_q == '0))) | resp_last_taken;
 
   always_ff @(posedge clk) begin
@@ -539,7 +546,7 @@ module sle_sequencer
         resp_left_q <= resp_left_q - 6'd1;
       end
       if (in_response) begin
-        outstanding_q <= outstanding_q + {3'd0, resp_can_issue} - {3'd0, resp_taken};
+        outstanding_q <= resp_taken ? outstanding_dropped : outstanding_kept;
       end
       if (resp_last_taken) begin
         step_q <= STEP_IDLE;

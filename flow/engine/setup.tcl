@@ -2,6 +2,23 @@
 
 source flow/common/setup.tcl
 
+# Worst slack over every path group. The common procedure reads only the first
+# group that find_timing_paths returns, which at the engine is the reset's, so
+# its figure hid the eclk misses in the summaries and in the route gate.
+proc flow_slack {corner side} {
+  set worst ""
+  foreach path [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return 0.0
+  }
+  return [format %.1f $worst]
+}
+
 set ::engine_build $::env(ENGINE_BUILD_DIR)
 set ::engine_corners {SS FF}
 set ::tile_lef $::env(ENGINE_TILE_LEF)
