@@ -96,5 +96,32 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 15,681 (second iteration, 40%)
      - 4,492 um2
      - ``engine/first_pass.rst``
+   * - engine, RTL of 86d1aad, density 0.50
+     - global route
+     - +1.3 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - not run
+     - 4,610 um2
+     - ``engine/timing_rtl.rst``
+   * - engine, RTL of 86d1aad, density 0.35
+     - first detailed-route iteration, stopped
+     - +10.1 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - 16,454 after iteration 0
+     - not read
+     - ``engine/detailed_route.rst``
+   * - engine, RTL of 86d1aad, density 0.50
+     - detailed route, stalled and stopped in iteration 13
+     - +1.3 ps (global route)
+     - 0
+     - +10.0 ps (global route)
+     - 0
+     - 1,351 after iteration 12, most at the edge pins
+     - 4,610 um2
+     - ``engine/detailed_route.rst``
 
 ``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the tile's recorded sign-off figures.

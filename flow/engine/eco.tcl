@@ -1,4 +1,4 @@
-# Engine timing ECO on the routed database
+# Engine timing ECO on the routed database: repair and placement
 #
 # Repairs the setup and hold misses that extracted wires show after detailed
 # routing. Cells that repair leaves alone stay where they are; only new and
@@ -8,6 +8,7 @@
 
 source flow/engine/setup.tcl
 set reports $::engine_build/reports
+file mkdir $reports
 
 engine_open $::engine_build/5_route.odb
 set ::clock_tree_built 1
@@ -32,7 +33,9 @@ puts "eco: before repair, setup $setup_wns ps at SS, hold $hold_wns ps at FF"
 if {$setup_wns >= $::env(ENGINE_SETUP_MARGIN) && $hold_wns >= $::env(ENGINE_HOLD_MARGIN)} {
   puts "eco: nothing to repair"
   file copy -force $::engine_build/5_route.odb $::engine_build/5_eco.odb
-  flow_report eco $reports $::engine_corners [list "touched_nets=0"]
+  set out [open $reports/eco.summary w]
+  puts $out "eco nothing_to_repair setup_SS_ps=$setup_wns hold_FF_ps=$hold_wns"
+  close $out
   exit 0
 }
 
@@ -44,9 +47,12 @@ array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# Lock the placed cells; tiles, SRAMs and taps keep their own status
+set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 global_route -start_incremental
@@ -64,7 +70,8 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
+check_placement -verbose
+foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
@@ -115,18 +122,10 @@ foreach vt $::flow_vts {
 }
 filler_placement [lsort -unique $fillers]
 engine_global_connect
-check_placement
+check_placement -verbose
 
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ENGINE_ROUTE_ITERATIONS) -verbose 1
-set drc 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set drc [llength [regexp -all -inline {violation type} [exec cat $reports/eco_drc.rpt]]]
-}
-write_db $::engine_build/5_eco.odb
-
-# Report on fresh extraction of the patched layout
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::engine_build/5_eco_after.spef
-read_spef -corner SS $::engine_build/5_eco_after.spef
-read_spef -corner FF $::engine_build/5_eco_after.spef
-flow_report eco $reports $::engine_corners [list "touched_nets=[dict size $touched]" "drc=$drc"]
+# The patched placement and its guides; eco_route.tcl routes it in detail
+set out [open $::engine_build/5_eco_touched.txt w]
+puts $out [dict keys $touched]
+close $out
+write_db $::engine_build/5_eco_placed.odb

@@ -6,13 +6,13 @@ ENGINE_TILE_VIEWS ?= build/tile/views
 ENGINE_SDC = flow/engine/sle_engine.sdc flow/engine/sle_engine_shift.sdc
 
 # placement and repair
-ENGINE_PLACE_DENSITY ?= 0.50
+ENGINE_PLACE_DENSITY ?= 0.35
 ENGINE_SETUP_MARGIN ?= 10
 ENGINE_HOLD_MARGIN ?= 10
 
 # routing
 ENGINE_ROUTE_MAX_WNS ?= -30
-ENGINE_ROUTE_ITERATIONS ?= 64
+ENGINE_ROUTE_ITERATIONS ?= 20
 
 # RTL as the design file lists it, or every file under rtl/ until it exists.
 # The tile's own files stay out, because slang turns its generate constants into
@@ -22,7 +22,9 @@ ENGINE_ALL_RTL = $(if $(wildcard $(ENGINE_DESIGN)),$(shell python3 -c 'import js
 ENGINE_RTL_FILES ?= $(filter-out $(filter-out rtl/sle_pkg.sv rtl/sle_clock_gate.sv,$(TILE_RTL_FILES)),$(ENGINE_ALL_RTL))
 
 ENGINE_RUN = flow/common/run_stage.sh -d $(ENGINE_BUILD)
-ENGINE_OPENROAD = env ASAP7_USE_VT="$(ENGINE_VT)" openroad -exit -no_init -threads $(THREADS)
+# The layout stages run on the whole machine, pinned so that they repeat exactly
+ENGINE_THREADS ?= 14
+ENGINE_OPENROAD = env ASAP7_USE_VT="$(ENGINE_VT)" openroad -exit -no_init -threads $(ENGINE_THREADS)
 ENGINE_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/engine/setup.tcl $(ENGINE_SDC)
 ENGINE_TILE_FILES = $(ENGINE_TILE_VIEWS)/sle_tile.lef $(ENGINE_TILE_VIEWS)/sle_tile_SS.lib $(ENGINE_TILE_VIEWS)/sle_tile_FF.lib
 ENGINE_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -88,10 +90,10 @@ engine-route: engine-cts
 # Timing ECO on the routed database, on its extracted wires
 engine-eco: engine-route
 	@$(ENGINE_RUN) -n eco \
-		-i "$(ENGINE_BUILD)/5_route.odb flow/engine/extract.tcl flow/engine/eco.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
+		-i "$(ENGINE_BUILD)/5_route.odb flow/engine/eco.sh flow/engine/extract.tcl flow/engine/eco.tcl flow/engine/eco_route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
 		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_ITERATIONS)" \
 		-o "$(ENGINE_BUILD)/5_eco.odb" \
-		-- sh -c 'ENGINE_EXTRACT_ODB=$(ENGINE_BUILD)/5_route.odb ENGINE_EXTRACT_SPEF=$(ENGINE_BUILD)/5_route.spef $(ENGINE_OPENROAD) flow/engine/extract.tcl && $(ENGINE_OPENROAD) flow/engine/eco.tcl'
+		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco.sh $(ENGINE_BUILD) $(ENGINE_THREADS)
 
 engine-final: engine-eco
 	@$(ENGINE_RUN) -n final \

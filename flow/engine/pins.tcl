@@ -72,7 +72,10 @@ proc free_track {layer x} {
 proc channel_pins {ports edge x0 x1} {
   global die_h
   set y [expr {$edge eq "south" ? 0.2 : $die_h - 0.2}]
-  array set width {M3 0.036 M5 0.048 M7 0.064}
+  # Pins at the layer's own width: a wider pin leaves the tracks beside it
+  # too close for a wire, and its end meets the narrower wire with an
+  # end-of-line step.
+  array set width {M3 0.018 M5 0.024 M7 0.032}
   array set pitch {M3 0.216 M5 0.24 M7 0.32}
   array set next [list M3 [on_track M3 [expr {$x0 + 0.5}]] M5 [on_track M5 [expr {$x0 + 0.5}]] M7 [on_track M7 [expr {$x0 + 0.5}]]]
   foreach port $ports {
@@ -110,7 +113,9 @@ proc side_pins {ports edge layer centre pitch} {
         }
       }
     }
-    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size {0.4 0.048} -placed_status
+    # at the layer's own width, as in channel_pins
+    set height [expr {$layer eq "M4" ? 0.024 : 0.032}]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list 0.4 $height] -placed_status
     set y [expr {$y + $pitch}]
   }
 }

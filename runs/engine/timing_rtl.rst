@@ -77,3 +77,16 @@ stage's gate ahead of detailed routing read the same figure. The engine's
 setup now defines the procedure over every group; the tile keeps the common
 one, since its stages are not rerun here, and its figures come from the sign-off
 run.
+
+Global route after both changes
+-------------------------------
+
+Commit 86d1aad, from synthesis, 8 threads (``build/engine/reports/grt.summary``)::
+
+   cts wns_SS_ps=0.8 hold_SS_ps=11.2 wns_FF_ps=228.3 hold_FF_ps=6.2 tns_ps=0.0 cells=35970
+   grt wns_SS_ps=1.3 hold_SS_ps=12.9 wns_FF_ps=239.2 hold_FF_ps=10.0 tns_ps=0.0 cells=123535 overflow=0
+
+The worst eclk path at SS is now ``u_sequencer.power_q[1]`` into the clock gate
+of ``u_crossbar.g_dest[7]`` (+1.25 ps), and ``resp_ready`` into the credit
+count has +7.7 ps. Global routing has no overflow and no setup or hold miss in
+the flow's estimate, so detailed routing started on this database.

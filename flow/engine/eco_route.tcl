@@ -1,0 +1,61 @@
+# Engine timing ECO: detailed routing of the patch
+#
+# Routes the nets that eco.tcl left without wires. The router can stop with
+# DRT-1231 on a pin next to the patch whose own net kept its wires; eco.sh then
+# names those pins in ENGINE_ECO_FREE_PINS, and their nets lose their wires
+# too before the next attempt.
+
+source flow/engine/setup.tcl
+set reports $::engine_build/reports
+
+engine_open $::engine_build/5_eco_placed.odb
+set ::clock_tree_built 1
+read_sdc flow/engine/sle_engine.sdc
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set block [ord::get_db_block]
+
+set freed 0
+if {[info exists ::env(ENGINE_ECO_FREE_PINS)] && [file exists $::env(ENGINE_ECO_FREE_PINS)]} {
+  global_route -start_incremental
+  set in [open $::env(ENGINE_ECO_FREE_PINS)]
+  foreach pin [split [string trim [read $in]] "\n"] {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: pin $pin has no net"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+    }
+  }
+  close $in
+  global_route -end_incremental -allow_congestion
+}
+puts "eco: $freed more nets lost their wires for pin access"
+
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ENGINE_ROUTE_ITERATIONS) -verbose 1
+set drc 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set drc [llength [regexp -all -inline {violation type} [exec cat $reports/eco_drc.rpt]]]
+}
+write_db $::engine_build/5_eco.odb
+
+# Report on fresh extraction of the patched layout, after the layout is written
+set touched [llength [exec cat $::engine_build/5_eco_touched.txt]]
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $::engine_build/5_eco_after.spef
+read_spef -corner SS $::engine_build/5_eco_after.spef
+read_spef -corner FF $::engine_build/5_eco_after.spef
+set_propagated_clock [all_clocks]
+flow_report eco $reports $::engine_corners [list "touched_nets=$touched" "freed_nets=$freed" "drc=$drc"]

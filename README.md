@@ -6,7 +6,7 @@ kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emul
 
 The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png).
 
-**Status: the engine is not signed off.** The evaluator tile gives SIGNOFF PASS on its whole run, last made on commit 6ad7fff with the RTL unchanged since. The engine top routes globally without overflow on a 90 um spine with its edge pins in the channels between tiles (commit 08ee0b0). Its detailed routing was started and stopped unconverged (about 15,700 violations in its second iteration), so it has no final database or GDS, and its whole sign-off run has not been made. The project's own checks across both levels ran on the globally routed engine with estimated top-level wires and pass. Every open item is in `signoff/pending`. The figures below come from the runs named in the last column.
+**Status: the engine is not signed off.** The evaluator tile gives SIGNOFF PASS on its whole run, last made on commit 6ad7fff with the tile's RTL unchanged since. The engine's RTL changed in three places that global-route timing called for (commits 1cf1f16 and 86d1aad, [record](runs/engine/timing_rtl.rst)); after them the engine routes globally with no overflow and no setup or hold miss in the flow's estimate. Its detailed routing then fell from 19,139 violations to 1,351 in 13 iterations and stalled, most of them beside the edge pins, which were drawn at twice their layer's width ([record](runs/engine/detailed_route.rst)). The pins are now drawn at their layers' width and the placer's density is 0.35; the engine's layout is being rebuilt from its floorplan with those fixes, so it has no final database, GDS or whole sign-off run yet. Every open item is in `signoff/pending`. The figures below come from the runs named in the last column.
 
 ## Targets
 
@@ -16,7 +16,7 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png).
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run signoff/sle_tile.toml`, [record](runs/tile/signoff.rst) |
 | Engine sign-off | SIGNOFF PASS | not run: no routed engine | open, `signoff/pending` |
 | Tile setup at SS and hold at FF | no violation | +22.1 ps and +4.9 ps, both modes | tile sign-off run |
-| Engine setup and hold, every mode | no violation | after global routing, flow estimate: worst eclk path -57.1 ps at SS (host read return), TNS -1,478 ps, hold +9.9 ps at FF | engine flow on commit 08ee0b0, [record](runs/engine/spine_routing.rst) |
+| Engine setup and hold, every mode | no violation | after global routing, flow estimate: worst eclk path +1.3 ps at SS (power state into a crossbar clock gate), TNS 0, hold +10.0 ps at FF; on the extracted wires of an earlier, partly routed layout (RTL of 2a356da) -7.7 ps and -19.0 ps before the ECO's repair | engine flow on commit 86d1aad, [record](runs/engine/timing_rtl.rst) |
 | Tile cells | about 26,000 (limit 52,000) | 22,497 synthesized, 20,752 placed | tile sign-off run |
 | Engine top cells | about 15,000 (limit 30,000) | 22,643 synthesized (22,619 cells, 16 SRAMs, 8 tiles), 34,636 after the clock tree | engine flow on commit 08ee0b0 |
 | SLVT share | at most 25% | 0% at both levels (LVT and RVT only) | `scripts/vt_mix.tcl`, on the final tile and the globally routed engine |
@@ -35,13 +35,13 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png).
 
 ## Open items
 
-- The engine's detailed routing, final database, GDS and whole sign-off run. Global routing is clean since the spine grew to 90 um and the edge pins moved into the channels (design review F-1 to F-5, [record](runs/engine/spine_routing.rst)). Detailed routing needs a run of about two hours from the saved global-route database, with its violations read by region after the first iterations ([record](runs/engine/first_pass.rst)).
-- Engine setup after global routing: the host read return from each SRAM pair to `u_host_port.rsp_rdata` misses by up to 57 ps at SS (a 135 um wire and a five-level OR tree), and `resp_ready` into the response queue by up to 26 ps. Either a post-route ECO or one more register stage in the read return is needed, and the RTL is not frozen until that is settled.
+- The engine's detailed routing, final database, GDS and whole sign-off run. The last route stalled at 1,351 violations beside the edge pins; the pins are now drawn at their layers' width, the placer's density is 0.35, routing stops after 20 iterations, and a timing ECO stage on the routed database (`flow/engine/eco.tcl`, `eco_route.tcl`, `eco.sh`) repairs what extracted wires show, retrying where the router finds a pin without access. The ECO stage has been tried only on a partly routed database of the older RTL: its repair and placement passed, two routing attempts stopped on pins without access points and freed their nets, and the third attempt was stopped before it finished, so the stage is not yet shown to end ([record](runs/engine/detailed_route.rst)).
+- The common `flow_slack` procedure reads only the first path group, so the tile's stage summaries may show a better slack than the worst group. The engine overrides it; the tile's figures in this README come from its sign-off run, not from those summaries.
 - Paths across a tile pin get almost no common-path credit, because the tile branch leaves the clock tree at the port (review F-3). Flat timing with estimated wires gives those paths +0.7 ps of setup at SS, so the tile's port budget holds with nothing to spare until extracted wires confirm it.
 - Port-register skew at the engine: after the tree the eclk registers span 488 to 603 ps at SS around a mean of 534 ps, so some port registers may fall outside the 30 ps rule.
 - The plan makes `ahb_hreadyout` and `ahb_hresp` follow the raw `frst_n` pin at once. That combinational path cannot meet the specification's 1.0 ns bound on asynchronous inputs together with the 1.0 ns AHB-Lite output budget, so it is expected to stay an open slack item.
 - Flat timing, the clock arrival check, the engine's scan shift and its threshold mix passed on the globally routed engine with estimated wires; they must run again on the final netlist and extracted parasitics.
-- RTL freeze is not declared: the routed timing of the host read return decides between an ECO and one more register stage.
+- RTL freeze is not declared: it waits for the routed and extracted engine timing, which decides whether the ECO stage suffices.
 - Three tile mutants survive; each is argued in the verification record as invisible at the ports, without a formal proof.
 - Hold inside the tile is +4.9 ps, at the bottom of the 4 to 6 ps that flat timing can take away.
 
@@ -58,7 +58,7 @@ You need the machine image's tools: the `signoff` command (the project's sign-of
 | `make signoff` | every level from a clean build, then `signoff run` on each and the project's own checks |
 | `make own-checks` | four-state runs, scan shift, flat timing, threshold mix, floorplan targets |
 
-Each flow stage reruns only when the content of its inputs, its settings or its command line changed, so keep `THREADS` at 8: the runs repeat exactly at a fixed thread count.
+Each flow stage reruns only when the content of its inputs, its settings or its command line changed. The runs repeat exactly at a fixed thread count, so keep `THREADS` at 8 (the tile, synthesis and CI) and `ENGINE_THREADS` at 14 (the engine's layout stages).
 
 ## Repository
 
