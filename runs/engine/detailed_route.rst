@@ -135,8 +135,18 @@ Fix for the next run
 - The layout stages run with 14 threads, the whole machine, pinned as
   ``ENGINE_THREADS``.
 
-The run with these fixes started from the floorplan on the next commit; its
-result is not in this record.
+The run with these fixes (commit c3f75d5, from the floorplan, 14 threads)
+passed global route with no overflow (setup +10.1 ps at SS, hold +10.0 ps at
+FF in the flow's estimate) and converged in detail where the last one
+stalled. The router's own counts after each iteration::
+
+   iteration    0       1      2      3    4    5    6
+   violations   14,668  3,858  3,154  199  18   2    2
+
+The two left after iteration 6 are one M2 short and one M3 spacing. The run
+was still in its later iterations, about two minutes each, when this record
+was written, so its end (``5_route.odb`` and its report) is not recorded
+here.
 
 Trial of the ECO stage
 ----------------------
