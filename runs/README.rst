@@ -123,5 +123,14 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 1,351 after iteration 12, most at the edge pins
      - 4,610 um2
      - ``engine/detailed_route.rst``
+   * - engine, commit c3f75d5, pins at layer width, density 0.35
+     - detailed route, 0 violations after 7 iterations
+     - +10.1 ps (global route estimate)
+     - 0
+     - +10.0 ps (global route estimate)
+     - 0
+     - 0
+     - not read
+     - ``engine/detailed_route.rst``
 
 ``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the tile's recorded sign-off figures.

@@ -6,7 +6,7 @@ kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emul
 
 The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png).
 
-**Status: the engine is not signed off.** The evaluator tile gives SIGNOFF PASS on its whole run, last made on commit 6ad7fff with the tile's RTL unchanged since. The engine's RTL changed in three places that global-route timing called for (commits 1cf1f16 and 86d1aad, [record](runs/engine/timing_rtl.rst)); after them the engine routes globally with no overflow and no setup or hold miss in the flow's estimate. Its detailed routing then fell from 19,139 violations to 1,351 in 13 iterations and stalled, most of them beside the edge pins, which were drawn at twice their layer's width ([record](runs/engine/detailed_route.rst)). With the pins drawn at their layers' width and the placer's density at 0.35 (commit c3f75d5), the next route fell to 2 violations by its sixth iteration; it had not ended when this README was written, and the engine has no final database, GDS or whole sign-off run yet. Every open item is in `signoff/pending`. The figures below come from the runs named in the last column.
+**Status: the engine is not signed off.** The evaluator tile gives SIGNOFF PASS on its whole run, last made on commit 6ad7fff with the tile's RTL unchanged since. The engine's RTL changed in three places that global-route timing called for (commits 1cf1f16 and 86d1aad, [record](runs/engine/timing_rtl.rst)); after them the engine routes globally with no overflow and no setup or hold miss in the flow's estimate. Its detailed routing then fell from 19,139 violations to 1,351 in 13 iterations and stalled, most of them beside the edge pins, which were drawn at twice their layer's width ([record](runs/engine/detailed_route.rst)). With the pins drawn at their layers' width and the placer's density at 0.35 (commit c3f75d5), the next route ended with no violation after seven iterations (build of commit c3f75d5). Extraction, the ECO and final stages, the GDS and the engine's whole sign-off run have not run on it yet. Every open item is in `signoff/pending`. The figures below come from the runs named in the last column.
 
 ## Targets
 
