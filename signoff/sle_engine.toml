@@ -22,7 +22,7 @@ vars = { ENGINE_MODE = "evoff" }
 
 [[mode]]
 name = "shift"
-sdc = ["flow/engine/sle_engine_shift.sdc"]
+sdc = ["flow/engine/sle_engine_shift.sdc", "flow/engine/sle_engine_shift_resets.sdc"]
 
 # hardened tile, eight copies
 [[macro]]
@@ -83,11 +83,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops in the floorplan and the top's chains are stitched after placement"
 
+# AHB-Lite transfer type: the slave tells IDLE and BUSY from NONSEQ and SEQ by
+# htrans[1] alone, as the specification's AHB section says
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes a transfer when ahb_htrans[1] is high and treats SEQ as NONSEQ, so ahb_htrans[0] has no load"
+
 # asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
 from = ["rail_ack"]
 reason = "the board's rail handshake, two flip-flops into eclk in the sequencer"
+
+# The raw erst_n also closes the isolation clamps at once (the plan's
+# isolation rule), so eclk registers behind the clamped tile outputs see it.
+# Its assertion can only force those outputs low while the synchronized reset
+# follows two cycles later and clears what they held; its release changes
+# nothing, because the sequencer's isolation register is reset to 1 and holds
+# the clamps shut until the power-up sequence opens them.
+[[crossing]]
+scheme = "other"
+from = ["erst_n"]
+to = ["u_crossbar.g_dest*.cross_q*", "u_crossbar.resp_push_data*", "u_sequencer.changed_q"]
+modes = ["func"]
+reason = "raw erst_n through the isolation clamps into the registers that take tile outputs; asserted it only forces the clamped outputs low ahead of the synchronized reset, and on release the isolation register, reset to 1, keeps the clamps shut"
 
 [[crossing]]
 scheme = "reset"
@@ -98,8 +118,8 @@ reason = "each raw reset is synchronized into both clocks in the bridge"
 # command queue: Gray pointers and the words they qualify
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.u_cmd_fifo.write_gray*", "u_bridge.u_cmd_fifo.read_gray*"]
-reason = "Gray pointers of the command queue, one bit changes per push or pop"
+from = ["u_bridge.u_cmd_fifo.write_gray*", "u_bridge.u_cmd_fifo.read_gray*", "u_bridge.u_cmd_fifo.read_binary[3]"]
+reason = "Gray pointers of the command queue, one bit changes per push or pop; a Gray count's top bit equals its binary count's, so synthesis keeps one register for read_gray[3] under the name read_binary[3]"
 
 [[crossing]]
 scheme = "qualified"
@@ -120,5 +140,5 @@ reason = "held read data, taken in fclk only after the synchronized request"
 # engine power state seen by the fabric side
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sequencer.power_on_q", "u_sequencer.power_parked_q"]
-reason = "power state levels, read by the AHB front end's checks"
+from = ["u_sequencer.power_on", "u_sequencer.power_parked"]
+reason = "power state levels, read by the AHB front end's checks; the registers power_on_q and power_parked_q take their output ports' names in the netlist"

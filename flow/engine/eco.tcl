@@ -1,10 +1,11 @@
 # Engine timing ECO on the routed database: repair and placement
 #
-# Repairs the setup and hold misses that extracted wires show after detailed
-# routing. Cells that repair leaves alone stay where they are; only new and
-# resized cells are legalized, and only nets whose pins were added, moved or
-# resized lose their wires and are routed again. With nothing to repair, the
-# routed database passes through unchanged.
+# Repairs what extracted wires show after detailed routing: clock pins over the
+# clock slew target, data pins over the slew limit, and setup and hold misses.
+# Cells that repair leaves alone stay where they are; only new and resized
+# cells are legalized, and only nets whose pins were added, moved or resized
+# lose their wires and are routed again. With nothing to repair, the routed
+# database passes through unchanged.
 
 source flow/engine/setup.tcl
 set reports $::engine_build/reports
@@ -16,6 +17,67 @@ read_sdc flow/engine/sle_engine.sdc
 engine_global_connect
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# Clock nets with a sink pin over the target slew at SS. Sign-off's clock
+# slew limit is at the typical corner, where the slews of this tree read about
+# 5% under SS, so a target a little under that limit covers it.
+proc eco_slow_clock_nets {limit} {
+  set nets {}
+  foreach pin [get_pins -hierarchical -filter "is_clock" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  return [lsort [dict keys $nets]]
+}
+
+# Split a clock net: the sinks farther from its driver than half the farthest
+# one move to a new buffer of the tree's own kind at their centroid
+proc eco_split_clock_net {net_name index} {
+  set net [get_nets $net_name]
+  set driver ""
+  set sinks {}
+  foreach pin [get_pins -of_objects $net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    if {[get_property $pin direction] eq "output"} {
+      set driver [list $x $y [get_property [get_cells -of_objects $pin] ref_name]]
+    } else {
+      lappend sinks [list $pin $x $y]
+    }
+  }
+  lassign $driver dx dy cell
+  set far_limit 0
+  foreach sink $sinks {
+    lassign $sink pin x y
+    set far_limit [expr {max($far_limit, (abs($x - $dx) + abs($y - $dy)) / 2.0)}]
+  }
+  set far {}
+  set sx 0.0
+  set sy 0.0
+  foreach sink $sinks {
+    lassign $sink pin x y
+    if {abs($x - $dx) + abs($y - $dy) > $far_limit} {
+      lappend far $pin
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  # With every sink as far as the farthest (a driver between two tile clock
+  # pins, say), a buffer would only add delay: leave such a net alone
+  if {[llength $far] == [llength $sinks]} {
+    puts "eco: clock net $net_name: every sink is as far as the farthest, left as it is"
+    return
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cx [expr {$sx / [llength $far] / $dbu}]
+  set cy [expr {$sy / [llength $far] / $dbu}]
+  insert_buffer -buffer_cell $cell -net $net -load_pins $far -location [list $cx $cy] \
+    -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
+  puts [format "eco: clock net %s: %d of %d sinks behind eco_clkbuf_%d (%s) at %.2f %.2f um" \
+    $net_name [llength $far] [llength $sinks] $index $cell $cx $cy]
+}
 
 # Time on the routed layout's extracted wires, as sign-off does. They were
 # extracted in a session of their own, because extract_parasitics drops the
@@ -29,8 +91,13 @@ flow_report eco_before $reports $::engine_corners
 set block [ord::get_db_block]
 set setup_wns [flow_slack SS max]
 set hold_wns [flow_slack FF min]
-puts "eco: before repair, setup $setup_wns ps at SS, hold $hold_wns ps at FF"
-if {$setup_wns >= $::env(ENGINE_SETUP_MARGIN) && $hold_wns >= $::env(ENGINE_HOLD_MARGIN)} {
+set slow_nets [eco_slow_clock_nets $::env(ENGINE_CLOCK_SLEW)]
+set slew_count [sta::max_slew_violation_count]
+puts "eco: before repair, setup $setup_wns ps at SS, hold $hold_wns ps at FF,\
+  $slew_count pins over the slew limit, [llength $slow_nets] clock nets over\
+  $::env(ENGINE_CLOCK_SLEW) ps at a clock pin"
+if {$setup_wns >= $::env(ENGINE_SETUP_MARGIN) && $hold_wns >= $::env(ENGINE_HOLD_MARGIN)
+    && [llength $slow_nets] == 0 && $slew_count == 0} {
   puts "eco: nothing to repair"
   file copy -force $::engine_build/5_route.odb $::engine_build/5_eco.odb
   set out [open $reports/eco.summary w]
@@ -56,9 +123,16 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+# Clock nets first, since a split moves some registers' clock arrival
+set index 0
+foreach net_name $slow_nets {
+  eco_split_clock_net $net_name $index
+  incr index
+}
 # Pin swaps, clones and buffer removal change connections of cells that stay
 # in place, which the comparison below would miss, so repair only adds and
 # resizes cells.
+repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN) -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) \

@@ -58,4 +58,12 @@ write_spef $::engine_build/5_eco_after.spef
 read_spef -corner SS $::engine_build/5_eco_after.spef
 read_spef -corner FF $::engine_build/5_eco_after.spef
 set_propagated_clock [all_clocks]
-flow_report eco $reports $::engine_corners [list "touched_nets=$touched" "freed_nets=$freed" "drc=$drc"]
+set clock_slew 0.0
+foreach pin [get_pins -hierarchical -filter "is_clock" *] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $clock_slew} {
+    set clock_slew $slew
+  }
+}
+flow_report eco $reports $::engine_corners [list "touched_nets=$touched" "freed_nets=$freed" "drc=$drc" \
+  "slew_violations=[sta::max_slew_violation_count]" "clock_slew_SS_ps=[format %.1f $clock_slew]"]

@@ -9,6 +9,11 @@ ENGINE_SDC = flow/engine/sle_engine.sdc flow/engine/sle_engine_shift.sdc
 ENGINE_PLACE_DENSITY ?= 0.35
 ENGINE_SETUP_MARGIN ?= 10
 ENGINE_HOLD_MARGIN ?= 10
+# ECO on extracted wires: slew margin in percent of each limit, and the clock
+# pin slew at SS above which a clock net is split (sign-off's limit, 60 ps at
+# the typical corner, reads about 63 ps at SS on this tree)
+ENGINE_SLEW_MARGIN ?= 10
+ENGINE_CLOCK_SLEW ?= 55
 
 # routing
 ENGINE_ROUTE_MAX_WNS ?= -30
@@ -42,6 +47,7 @@ export ENGINE_TILE_LIB_SS = $(abspath $(ENGINE_TILE_VIEWS))/sle_tile_SS.lib
 export ENGINE_TILE_LIB_FF = $(abspath $(ENGINE_TILE_VIEWS))/sle_tile_FF.lib
 export ENGINE_TILE_GDS = $(abspath $(dir $(ENGINE_TILE_VIEWS)))/6_final.gds
 export ENGINE_PLACE_DENSITY ENGINE_SETUP_MARGIN ENGINE_HOLD_MARGIN ENGINE_ROUTE_MAX_WNS ENGINE_ROUTE_ITERATIONS
+export ENGINE_SLEW_MARGIN ENGINE_CLOCK_SLEW
 
 ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/engine/config.mk) \
@@ -91,13 +97,13 @@ engine-route: engine-cts
 engine-eco: engine-route
 	@$(ENGINE_RUN) -n eco \
 		-i "$(ENGINE_BUILD)/5_route.odb flow/engine/eco.sh flow/engine/extract.tcl flow/engine/eco.tcl flow/engine/eco_route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
-		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_ITERATIONS)" \
+		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_SLEW_MARGIN) $(ENGINE_CLOCK_SLEW)" \
 		-o "$(ENGINE_BUILD)/5_eco.odb" \
 		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco.sh $(ENGINE_BUILD) $(ENGINE_THREADS)
 
 engine-final: engine-eco
 	@$(ENGINE_RUN) -n final \
-		-i "$(ENGINE_BUILD)/5_eco.odb flow/engine/final.tcl flow/engine/stream_gds.sh $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
+		-i "$(ENGINE_BUILD)/5_eco.odb flow/engine/final.tcl flow/engine/grid_join.tcl flow/engine/stream_gds.sh $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
 		-s "$(ENGINE_VT)" -o "$(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.gds $(ENGINE_BUILD)/6_final.spef" \
 		-- sh -c '$(ENGINE_OPENROAD) flow/engine/final.tcl && flow/engine/stream_gds.sh $(ENGINE_BUILD) "$(ENGINE_LEFS)" "$(ENGINE_GDS)"'
 

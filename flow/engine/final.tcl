@@ -7,6 +7,7 @@ engine_open $::engine_build/5_eco.odb
 set ::clock_tree_built 1
 read_sdc flow/engine/sle_engine.sdc
 engine_global_connect
+source flow/engine/grid_join.tcl
 
 # Write the layout first, because extract_parasitics drops the router's
 # min-area patches from the database
