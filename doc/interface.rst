@@ -491,3 +491,8 @@ Where requests meet
      - The read ends with ERROR
    * - A transfer in the first cycle after either reset
      - Held with wait states, then carried out
+
+RTL freeze
+----------
+
+The RTL under ``rtl/`` is frozen as of commit 86d1aad. The first whole sign-off run of the routed engine found no register-to-register setup or hold miss in any mode or corner on extracted wires. Its one timing miss that only the RTL could change, the raw ``frst_n`` to ``ahb_hreadyout`` and ``ahb_hresp`` path, is combinational by the plan and stays an open item. A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its commit message, and coverage at the top runs in CI from the freeze on.

@@ -132,5 +132,14 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 0
      - not read
      - ``engine/detailed_route.rst``
+   * - engine, c3f75d5 route, ECO and final, first whole sign-off run
+     - sign-off, SIGNOFF FAIL (7 open checks)
+     - every register path passes; frst_n to ahb_hresp -257.7 ps
+     - 0 on register paths
+     - +2.0 ps
+     - 0
+     - 0 outside the stock rules
+     - 4,487 um2 (top cells)
+     - ``engine/signoff_first.rst``
 
-``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the tile's recorded sign-off figures.
+``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from its first whole run, which failed).

@@ -76,3 +76,9 @@ Main figures, from the run's report:
      - 1.76 mV (0.25%, limit 0.5%)
 
 The first whole run of the same day failed routing, LVS and DRC. The final database it read had been written after parasitic extraction, which drops the router's patches, so about 12,000 minimum-area and enclosure markers and three missing GDS wires appeared. The final stage now writes the database and the DEF before extraction, and the rerun above is clean. That first run also failed structure on the twelve reserved record bits, which the configuration now allows with its reason.
+
+The whole run was repeated with ``-j 3 --record`` on commit b5172c6, on the
+same routed tile, because the tile's bench is the engine's bench and the
+engine's RTL had changed since (commits 1cf1f16 and 86d1aad); the engine's
+``levels`` check counts those files. It gave SIGNOFF PASS again, 26 checks,
+with the figures above unchanged (setup +22.1 ps at SS, 3.827 mW).
