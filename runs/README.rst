@@ -141,5 +141,14 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 0 outside the stock rules
      - 4,487 um2 (top cells)
      - ``engine/signoff_first.rst``
+   * - engine, ECO of b5172c6 on the c3f75d5 route, second whole sign-off run
+     - sign-off, SIGNOFF FAIL (3 misses, 5 stale pending rows)
+     - every register path passes; frst_n to ahb_hresp -257.7 ps
+     - 0 on register paths
+     - +1.9 ps
+     - 0
+     - 0 outside the stock rules
+     - 4,495 um2 (top cells)
+     - ``engine/signoff_second.rst``
 
-``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from its first whole run, which failed).
+``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from its second whole run, which failed).

@@ -2,19 +2,19 @@ name,figure,value
 sle_engine,bench_evaluations_per_cycle,32
 sle_engine,bench_peak_end_ns,11660.5
 sle_engine,bench_peak_start_ns,9891.5
-sle_engine,cell_area_um2,4487.13
+sle_engine,cell_area_um2,4494.75
 sle_engine,core_area_um2,87255.5
 sle_engine,die_area_um2,87255.5
-sle_engine,excepted_endpoints,6682
-sle_engine,exceptions,23
-sle_engine,hold_slack_ns,0.002031
+sle_engine,excepted_endpoints,6664
+sle_engine,exceptions,24
+sle_engine,hold_slack_ns,0.0019
 sle_engine,max_delays_ns,1.8
 sle_engine,period_ns,1
-sle_engine,power_mw,111.634
-sle_engine,setup_slack_ns,-3.3504
+sle_engine,power_mw,111.632
+sle_engine,setup_slack_ns,-0.257672
 sle_engine,synth_cells,23310
-sle_engine,timed_endpoints,45119
-sle_engine,wire_length_um,515476
+sle_engine,timed_endpoints,45114
+sle_engine,wire_length_um,515450
 sle_tile,bench_evaluations_per_cycle,32
 sle_tile,bench_peak_end_ns,11660.5
 sle_tile,bench_peak_start_ns,9891.5

@@ -4,9 +4,9 @@ kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emul
 
 ![The routed engine: eight tiles (blue) either side of the 90 um spine with the 16 SRAMs (orange), the power grid and the top's cells](runs/engine/sle_engine.png)
 
-The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engine's static IR maps of its first whole run are in [runs/engine/sle_engine_ir_VDD.png](runs/engine/sle_engine_ir_VDD.png) and [runs/engine/sle_engine_ir_VSS.png](runs/engine/sle_engine_ir_VSS.png).
+The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engine's static IR maps are in [runs/engine/sle_engine_ir_VDD.png](runs/engine/sle_engine_ir_VDD.png), [runs/engine/sle_engine_ir_VDD_EV.png](runs/engine/sle_engine_ir_VDD_EV.png) and [runs/engine/sle_engine_ir_VSS.png](runs/engine/sle_engine_ir_VSS.png).
 
-**Status: the engine is not signed off.** The evaluator tile gives SIGNOFF PASS on its whole run, repeated on commit b5172c6 with the tile's layout of commit 9bebe7e. The engine is routed with no violation (route of commit c3f75d5), repaired on extracted wires by the ECO stage and streamed to GDS, and its first whole sign-off run gave SIGNOFF FAIL ([record](runs/engine/signoff_first.rst)). That run passed drc, lvs, equiv, rtl, gatesim, routing, power, bench, coverage and mutants, and every register-to-register setup and hold check in every mode and corner (worst hold +2.0 ps). It named nine open items: VDD_EV in two pieces, 27 data pins and 6 clock pins over their slew limits, an unread `ahb_htrans[0]`, unlisted crossings, the shift mode's reset paths, the tile's stale report, and the known `frst_n` to `ahb_hresp` path. Commit b5172c6 answers all but the last. Its configuration and constraint changes were checked on that same layout with `--only structure,crossings,slack`; its layout changes (a slew and clock repair in the ECO stage, and a VDD_EV join in the final stage) had not yet made a finished layout when this README was written. The RTL is frozen as of commit 86d1aad. Every open item is in `signoff/pending`. The figures below come from the runs named in the last column.
+**Status: the engine is not signed off.** The evaluator tile gives SIGNOFF PASS on its whole run, repeated on commit b5172c6 with the tile's layout of commit 9bebe7e. The engine is routed with no violation (route of commit c3f75d5), repaired on extracted wires by the ECO stage of commit b5172c6 and streamed to GDS. Its second whole sign-off run ([record](runs/engine/signoff_second.rst)) passes every check but these: `electrical` (3 pins over the slew limit at SS, worst 348.7 ps against 320), `slack` (the plan's combinational `frst_n` to `ahb_hresp` path, -257.7 ps at SS), and `exceptions` (two reset bounds of the flow's shift SDC match no path under sign-off's shift mode). Its verdict was SIGNOFF FAIL: five checks that now pass (grid, macros, ir, clocks, levels) still had pending rows, and `exceptions`, a new miss, had none. Those rows are removed and `exceptions` is listed in the same commit as the run's record; the run has not been repeated with them. Register-to-register setup and hold pass in every mode and corner. The first whole run and the fixes it called for are in [runs/engine/signoff_first.rst](runs/engine/signoff_first.rst). The RTL is frozen as of commit 86d1aad. Every open item is in `signoff/pending`. The figures below come from the runs named in the last column.
 
 ## Targets
 
@@ -14,29 +14,31 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engi
 |---|---|---|---|
 | Evaluations per cycle | at least 32 | 32.0 | bench `+test=workload` under `signoff` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run signoff/sle_tile.toml`, repeated on commit b5172c6, [record](runs/tile/signoff.rst) |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first whole run: 7 checks with open items, 2 that need their pending rows removed (structure and crossings, both passing since on `--only`) | first whole run, layout of c3f75d5 with its ECO, [record](runs/engine/signoff_first.rst) |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL on the second whole run: 21 checks pass, electrical, slack and exceptions miss, and five more failed only on pending rows with nothing left to fail, removed since | second whole run, ECO of b5172c6, [record](runs/engine/signoff_second.rst) |
 | Tile setup at SS and hold at FF | no violation | +22.1 ps and +4.9 ps, both modes | tile sign-off run |
-| Engine setup and hold, every mode | no violation | every register-to-register path passes at SS, TT and FF in func, evoff and shift; worst hold +2.0 ps; the ECO stage's own figures on fresh extraction +9.8 ps setup at SS and +0.6 ps hold at FF; output setup of the raw `frst_n` to `ahb_hresp` -257.7 ps at SS (open) | first whole run, [record](runs/engine/signoff_first.rst) |
+| Engine setup and hold, every mode | no violation | every register-to-register path passes at SS, TT and FF in func, evoff and shift (worst hold +1.9 ps at FF); the ECO stage's own figures on fresh extraction +3.5 ps setup at SS and +3.9 ps hold at FF; output setup of the raw `frst_n` to `ahb_hresp` -257.7 ps at SS (open) | second whole run |
 | Tile cells | about 26,000 (limit 52,000) | 22,497 synthesized, 20,752 placed | tile sign-off run |
-| Engine top cells | about 15,000 (limit 30,000) | 23,310 synthesized (sign-off's count), 30,423 logic cells in the final layout with the trees, buffers and repair | first whole run; `scripts/vt_mix.tcl` on its final database |
-| SLVT share | at most 25% | 0% at both levels (LVT and RVT only) | `scripts/vt_mix.tcl`, on the final tile and the first final engine database |
+| Engine top cells | about 15,000 (limit 30,000) | 23,310 synthesized (sign-off's count); 30,520 logic cells in the final layout with the trees, buffers and repair | second whole run; `scripts/vt_mix.tcl` on its final database |
+| SLVT share | at most 25% | 0% at both levels (LVT and RVT only) | `scripts/vt_mix.tcl`, on both final databases |
 | Static IR, tile | 0.5% at measured power | 0.25% (1.76 mV) | tile sign-off run |
-| Static IR, engine top | 1.9% at measured power | VDD 0.80% (5.63 mV), VSS 0.70% (4.92 mV); VDD_EV not measured, since it stood in two pieces | first whole run |
+| Static IR, engine top | 1.9% at measured power | VDD 0.80% (5.63 mV), VDD_EV 0.38% (2.68 mV), VSS 0.70% (4.92 mV) | second whole run |
 | Record write to a later read | at most 4 cycles | 1 cycle (the next group) | design, held by the reference model |
 | Boundary value to destination | at most 5 cycles | 5 cycles from the beat select | design, bench `boundary` |
 | Changed flags to every tile's stop | at most 4 cycles | 4 cycles | design, bench against the model |
 | Four-state run with isolation on | no unknown top flop or output | passes | `tests/four_state/run.sh` |
-| Scan shift through every chain | every chain shifts, `rail_req` high, no SRAM enable | tile: 2 chains of 1,146 flops pass; engine: 22 chains pass on the first final netlist | `tests/scan_shift/run.sh` |
-| Flat timing across tile pins, every mode, SS and FF | no violation | setup passes (worst +199.0 ps at SS, func); hold misses at FF by -4.9 ps (TNS -21.2 ps) in every mode, on u_pair3 `rec_data` into u_tile3 `record_q`, where the tile's Liberty view gave +2.0 ps or more | `tests/flat_timing/run.sh` on the first final layout with sign-off's parasitics, [record](runs/engine/signoff_first.rst) |
-| Tile against spine register arrival | mean within 30 ps for every copy | -23.8 to +14.6 ps at SS, -3.5 to +29.9 ps at FF | `tests/clock_arrival/run.sh` on the first final layout with sign-off's parasitics |
+| Scan shift through every chain | every chain shifts, `rail_req` high, no SRAM enable | tile: 2 chains of 1,146 flops pass; engine: 22 chains pass on the second final netlist | `tests/scan_shift/run.sh` |
+| Flat timing across tile pins, every mode, SS and FF | no violation | setup passes (worst +200.0 ps at SS, func); hold misses at FF by -9.7 ps (TNS -119.2 ps) in every mode, on u_pair3 `rec_data` into u_tile3 `record_q`, which pass in the engine's own timing through the tile's Liberty view | `tests/flat_timing/run.sh` on the second final layout with sign-off's parasitics, [record](runs/engine/signoff_second.rst) |
+| Tile against spine register arrival | mean within 30 ps for every copy | misses at FF: u_tile3 +34.0 ps and u_tile7 +34.6 ps (the east column); the other copies -3.6 to +18.9 ps at FF and -24.0 to +20.0 ps at SS | `tests/clock_arrival/run.sh` on the second final layout with sign-off's parasitics |
 | Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | pass at both levels (engine 30 and 20, tile 28 and 19) | [record](runs/verification.rst) |
 
 `NODES` is 160, the top of its accepted range, because 128 entries gave 17,674 tile cells against the plan's 26,000. No logic was added to reach the planned size.
 
 ## Open items
 
-- The engine's second whole sign-off run. Commit b5172c6 changes the ECO stage (slew repair with a 10% margin, and a split of each clock net with a pin over 55 ps at SS) and the final stage (VDD_EV joined across the spine on M9 at both die edges). The ECO stage was rerunning with them when this README was written: its first routing attempt stopped on a pin without access point (`u_resp_fifo.entry_q[0][120]$_DFF_P_/SE`) after about 75 minutes, and the second attempt, with that pin's net freed, was routing.
-- Flat timing misses hold at FF by 4.9 ps on the record bus from the SRAM pair into tile 3 (u_pair3 `rec_data` to u_tile3 `record_q`, five bits, TNS -21.2 ps), in func, evoff and shift. At the top, where the tile is its Liberty view, the same paths pass with +2.0 ps or more, so the view reads hold about 7 ps better than flat timing does. The ECO stage repairs hold against the view with a 10 ps margin, and fresh extraction left +0.6 ps of it.
+- Three pins over the 320 ps slew limit at SS (`_16146_/B` 348.7 ps, `_16111_/A` 340.6 ps, `_22091_/A` 329.1 ps), left by the ECO's `repair_design`, which judges new and changed nets on its own estimate. A second ECO round on the final database has not been run.
+- Sign-off's shift mode holds `erst_n` and `frst_n` high (`flow/engine/sle_engine_shift_resets.sdc`), so the flow's two reset bounds in `flow/engine/sle_engine_shift.sdc` match no path there and `exceptions` fails. They move out with the next change that reruns the engine from its floorplan, since that SDC is an input of every layout stage.
+- Clock arrival misses at FF for the east tile column: u_tile3 and u_tile7 take their registers' clock 34.0 and 34.6 ps after the spine's mean, against a 30 ps bar (29.3 and 29.9 ps on the first final layout, before the ECO's clock splits and extra hold buffers). The flat-timing hold misses below end in u_tile3, so both point to that column's tile clock tap arriving late at FF.
+- Flat timing misses hold at FF by 9.7 ps on the record bus from the SRAM pair into tile 3 (u_pair3 `rec_data` to u_tile3 `record_q`, TNS -119.2 ps), in func, evoff and shift; on the first final layout it was 4.9 ps. The engine's own timing, where the tile is its Liberty view, passes those paths, so the view reads hold several picoseconds better than flat timing does. The ECO stage repairs hold against the view with a 10 ps margin; a margin on the tiles' record inputs, or a view that reads hold as flat timing does, has not been tried.
 - The plan makes `ahb_hreadyout` and `ahb_hresp` follow the raw `frst_n` pin at once. That combinational path misses the specification's 1.0 ns bound on asynchronous inputs together with the 1.0 ns AHB-Lite output budget by 257.7 ps at SS, in func and evoff.
 - The raw `erst_n` reaches the eclk registers behind the isolation clamps. It is listed as a crossing of scheme `other` with its reason, which the command takes without verifying it.
 - The VDD_EV join sits in the final stage, not in the floorplan's `pdn.tcl`, so that the routed layout stays; it moves there with the next change that reruns the engine from its floorplan, as does the filler list, which is written three times (engine route, engine ECO, tile route).
