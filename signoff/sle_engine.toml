@@ -22,7 +22,7 @@ vars = { ENGINE_MODE = "evoff" }
 
 [[mode]]
 name = "shift"
-sdc = ["flow/engine/sle_engine_shift.sdc", "flow/engine/sle_engine_shift_resets.sdc"]
+sdc = ["flow/engine/sle_engine_shift.sdc"]
 
 # hardened tile, eight copies
 [[macro]]

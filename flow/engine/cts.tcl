@@ -77,10 +77,14 @@ foreach index {0 1 2 3 4 5 6 7} {
 }
 
 # Build the tile branch: two BUFx24 roots where the trunk enters the spine from
-# the centre channel, one for each half of the die, and one BUFx12 for each
-# column of tiles, under their clock pins in the middle of the spine, that
-# drives the north and the south tile. Each half has its own root to keep the
-# trunk wires short, because one root for both halves lost 57 ps in the wire.
+# the centre channel, one for each half of the die, one BUFx12 for each column
+# of tiles, under their clock pins in the middle of the spine, and one BUFx12
+# beside each tile clock pin. Each half has its own root to keep the trunk
+# wires short, because one root for both halves lost 57 ps in the wire. With
+# the column buffer driving both tile pins across the spine, the pins' slew
+# reached 73 ps at SS on the routed layout, and the east column's registers
+# came 34 ps after the spine's at FF; a buffer a few microns from each pin
+# keeps the large pin off the long wire.
 set root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_$::primary_vt]
 set port_net [[$block findBTerm eclk] getNet]
 set die [$block getDieArea]
@@ -96,9 +100,20 @@ foreach half {west east} columns {{0 1} {2 3}} {
     set net [odb::dbNet_create $block tile_eclk_column$column]
     $net setSigType CLOCK
     foreach index [list $column [expr {$column + 4}]] {
-      set pin [[lindex $tiles $index] findITerm eclk]
-      $pin connect $net
+      set tile [lindex $tiles $index]
+      set pin [$tile findITerm eclk]
+      set leaf [odb::dbNet_create $block tile_eclk_pin$index]
+      $leaf setSigType CLOCK
+      $pin connect $leaf
       lassign [$pin getAvgXY] found x y
+      # inside the spine, 3 um off the tile's edge that faces it
+      set box [$tile getBBox]
+      if {[$box yMin] > $spine_mid} {
+        set leaf_y [expr {[$box yMin] - [dbu 3.0]}]
+      } else {
+        set leaf_y [expr {[$box yMax] + [dbu 3.0]}]
+      }
+      place_buffer tile_eclk_leaf$index $buffer_master $net $leaf $x $leaf_y
     }
     place_buffer tile_eclk_buffer$column $buffer_master $trunk $net $x $spine_mid
     puts "== cts: tile column $column drives u_tile$column and u_tile[expr {$column + 4}]"

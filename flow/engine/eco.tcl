@@ -137,6 +137,10 @@ repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN) -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# Hold buffers drive their wires from small cells, and the first pass ran
+# before they existed, so repair slew once more. The ECO of b5172c6, with one
+# pass, left three pins 3 to 9% over the slew limit at SS.
+repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
@@ -188,13 +192,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
 
-set fillers {}
-foreach vt $::flow_vts {
-  set tag [string map {VT ""} $vt]
-  lappend fillers DECAPx10_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag \
-    DECAPx2_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement [lsort -unique $fillers]
+engine_fill
 engine_global_connect
 check_placement -verbose
 

@@ -89,7 +89,7 @@ engine-cts: engine-place
 engine-route: engine-cts
 	@$(ENGINE_RUN) -n route \
 		-i "$(ENGINE_BUILD)/4_cts.odb flow/engine/route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
-		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_MAX_WNS) $(ENGINE_ROUTE_ITERATIONS)" \
+		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_MAX_WNS) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_SLEW_MARGIN)" \
 		-o "$(ENGINE_BUILD)/5_route.odb" \
 		-- $(ENGINE_OPENROAD) flow/engine/route.tcl
 

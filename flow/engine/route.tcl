@@ -20,19 +20,15 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN)
+# Hold buffers drive their wires from small cells: repair their slew too
+repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion
 estimate_parasitics -global_routing
 
 # Fill the rows before detailed routing, so decaps never meet finished wires
-set fillers {}
-foreach vt $::flow_vts {
-  set tag [string map {VT ""} $vt]
-  lappend fillers DECAPx10_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag \
-    DECAPx2_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement [lsort -unique $fillers]
+engine_fill
 engine_global_connect
 check_placement
 

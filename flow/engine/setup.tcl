@@ -57,6 +57,17 @@ proc engine_dont_use {} {
   set_dont_use {SDF* ICG*}
 }
 
+# Fill the free sites with decaps and fillers of every threshold in use
+proc engine_fill {} {
+  set fillers {}
+  foreach vt $::flow_vts {
+    set tag [string map {VT ""} $vt]
+    lappend fillers DECAPx10_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag \
+      DECAPx2_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+  }
+  filler_placement [lsort -unique $fillers]
+}
+
 # Supply connections: tiles on VDD_EV, everything else on VDD
 proc engine_global_connect {} {
   add_global_connection -net VDD -inst_pattern {^(?!u_tile[0-7]$).*} -pin_pattern {^VDD$} -power

@@ -14,6 +14,18 @@ create_clock -name eclk -period 1000 [get_ports eclk]
 set_clock_uncertainty -setup 30 [get_clocks eclk]
 set_clock_uncertainty -hold 8 [get_clocks eclk]
 
+# Repair margin at the tile clock pins, in the flow only. Timed flat, with each
+# tile's own netlist and wires, hold into tile 3 missed by 9.7 ps at FF where
+# the engine's own timing, through the tile's Liberty view, passed every path
+# by 3.9 ps or more. So the flow repairs hold into the tiles against 20 ps of
+# uncertainty in place of 8. Sign-off times the plain 8 ps.
+# A pin's uncertainty replaces the clock's for both checks, so setup repeats
+# the clock's 30 ps.
+if {$engine_mode eq "flow"} {
+  set_clock_uncertainty -setup 30 [get_pins u_tile*/eclk]
+  set_clock_uncertainty -hold 20 [get_pins u_tile*/eclk]
+}
+
 # fclk
 create_clock -name fclk -period 2000 [get_ports fclk]
 set_clock_uncertainty -setup 60 [get_clocks fclk]

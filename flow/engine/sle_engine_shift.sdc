@@ -82,7 +82,7 @@ set_false_path -hold -from [get_clocks shift_fclk] -to [get_clocks shift]
 # with no relation to either clock.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rail_ack]
 set_false_path -hold -from [get_ports rail_ack]
-# Bound the raw resets where they reach logic directly and drop hold, because
-# they are asserted at any time and synchronized before use elsewhere.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {erst_n frst_n}]
-set_false_path -hold -from [get_ports {erst_n frst_n}]
+# resets
+# Hold erst_n and frst_n high, because the tester keeps both resets released for
+# the whole shift, as the scan shift test does.
+set_case_analysis 1 [get_ports {erst_n frst_n}]

@@ -8,6 +8,8 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engi
 
 **Status: the engine is not signed off.** The evaluator tile gives SIGNOFF PASS on its whole run, repeated on commit b5172c6 with the tile's layout of commit 9bebe7e. The engine is routed with no violation (route of commit c3f75d5), repaired on extracted wires by the ECO stage of commit b5172c6 and streamed to GDS. Its second whole sign-off run ([record](runs/engine/signoff_second.rst)) passes every check but these: `electrical` (3 pins over the slew limit at SS, worst 348.7 ps against 320), `slack` (the plan's combinational `frst_n` to `ahb_hresp` path, -257.7 ps at SS), and `exceptions` (two reset bounds of the flow's shift SDC match no path under sign-off's shift mode). Its verdict was SIGNOFF FAIL: five checks that now pass (grid, macros, ir, clocks, levels) still had pending rows, and `exceptions`, a new miss, had none. Those rows are removed and `exceptions` is listed in the same commit as the run's record; the run has not been repeated with them. Register-to-register setup and hold pass in every mode and corner. The first whole run and the fixes it called for are in [runs/engine/signoff_first.rst](runs/engine/signoff_first.rst). The RTL is frozen as of commit 86d1aad. Every open item is in `signoff/pending`. The figures below come from the runs named in the last column.
 
+Since that run, the engine flow has changed in ways that rerun it from its floorplan, and those changes have not yet been through layout or sign-off: each tile clock pin gets its own BUFx12 a few microns away (for the east column's late clock), the flow repairs hold into the tiles against 20 ps of clock uncertainty at their clock pins in place of 8 (for the flat-timing hold miss), `repair_design` runs again after hold repair in the route and ECO stages (for the slew misses), and the shift SDC holds both resets high in place of bounding them (for `exceptions`). The figures below are still those of the second whole run.
+
 ## Targets
 
 | Target | Specification | Measured | Source |
@@ -36,12 +38,12 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engi
 ## Open items
 
 - Three pins over the 320 ps slew limit at SS (`_16146_/B` 348.7 ps, `_16111_/A` 340.6 ps, `_22091_/A` 329.1 ps), left by the ECO's `repair_design`, which judges new and changed nets on its own estimate. A second ECO round on the final database has not been run.
-- Sign-off's shift mode holds `erst_n` and `frst_n` high (`flow/engine/sle_engine_shift_resets.sdc`), so the flow's two reset bounds in `flow/engine/sle_engine_shift.sdc` match no path there and `exceptions` fails. They move out with the next change that reruns the engine from its floorplan, since that SDC is an input of every layout stage.
+- `exceptions` failed on the second whole run, because the flow's shift SDC bounded `erst_n` and `frst_n` while sign-off's shift mode held them high. The shift SDC now holds them high itself and has no reset bounds; no sign-off run has read it yet.
 - Clock arrival misses at FF for the east tile column: u_tile3 and u_tile7 take their registers' clock 34.0 and 34.6 ps after the spine's mean, against a 30 ps bar (29.3 and 29.9 ps on the first final layout, before the ECO's clock splits and extra hold buffers). The flat-timing hold misses below end in u_tile3, so both point to that column's tile clock tap arriving late at FF.
 - Flat timing misses hold at FF by 9.7 ps on the record bus from the SRAM pair into tile 3 (u_pair3 `rec_data` to u_tile3 `record_q`, TNS -119.2 ps), in func, evoff and shift; on the first final layout it was 4.9 ps. The engine's own timing, where the tile is its Liberty view, passes those paths, so the view reads hold several picoseconds better than flat timing does. The ECO stage repairs hold against the view with a 10 ps margin; a margin on the tiles' record inputs, or a view that reads hold as flat timing does, has not been tried.
 - The plan makes `ahb_hreadyout` and `ahb_hresp` follow the raw `frst_n` pin at once. That combinational path misses the specification's 1.0 ns bound on asynchronous inputs together with the 1.0 ns AHB-Lite output budget by 257.7 ps at SS, in func and evoff.
 - The raw `erst_n` reaches the eclk registers behind the isolation clamps. It is listed as a crossing of scheme `other` with its reason, which the command takes without verifying it.
-- The VDD_EV join sits in the final stage, not in the floorplan's `pdn.tcl`, so that the routed layout stays; it moves there with the next change that reruns the engine from its floorplan, as does the filler list, which is written three times (engine route, engine ECO, tile route).
+- The VDD_EV join sits in the final stage (`flow/engine/grid_join.tcl`), not in the floorplan's `pdn.tcl`. The IR source points are written from the floorplan's mesh, which the join changes, so moving it needs the sources rewritten and checked, which has not been done. The filler list is written twice: once for the engine's route and ECO stages, once in the tile's route stage, whose change would rerun the signed-off tile.
 - The common `flow_slack` procedure reads only the first path group, so the tile's stage summaries may show a better slack than the worst group. The engine overrides it; the tile's figures in this README come from its sign-off run, not from those summaries.
 - Three tile mutants survive; each is argued in the verification record as invisible at the ports, without a formal proof.
 - Hold inside the tile is +4.9 ps, at the bottom of the 4 to 6 ps that flat timing can take away.
