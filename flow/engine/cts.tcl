@@ -77,14 +77,17 @@ foreach index {0 1 2 3 4 5 6 7} {
 }
 
 # Build the tile branch: two BUFx24 roots where the trunk enters the spine from
-# the centre channel, one for each half of the die, one BUFx12 for each column
-# of tiles, under their clock pins in the middle of the spine, and one BUFx12
-# beside each tile clock pin. Each half has its own root to keep the trunk
-# wires short, because one root for both halves lost 57 ps in the wire. With
-# the column buffer driving both tile pins across the spine, the pins' slew
-# reached 73 ps at SS on the routed layout, and the east column's registers
-# came 34 ps after the spine's at FF; a buffer a few microns from each pin
-# keeps the large pin off the long wire.
+# the centre channel, one for each half of the die; in each half a BUFx24 in
+# the middle of the spine, midway between its two columns of tiles; and a
+# BUFx12 beside each tile clock pin. Each half has its own root to keep the
+# trunk wires short, because one root for both halves lost 57 ps in the wire.
+# The half buffer stands as far from each of its four tile pins, so the copies
+# get the edge alike. With one BUFx12 a column under its pins, the near column
+# of a half took the edge 12 ps before the far one at SS; and with that buffer
+# driving both tile pins across the spine, the pins' slew reached 73 ps at SS
+# on the routed layout and the east column's registers came 34 ps after the
+# spine's at FF. The buffer a few microns from each pin keeps the large pin
+# off the long wire.
 set root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_$::primary_vt]
 set port_net [[$block findBTerm eclk] getNet]
 set die [$block getDieArea]
@@ -96,9 +99,10 @@ foreach half {west east} columns {{0 1} {2 3}} {
   set trunk [odb::dbNet_create $block tile_eclk_$half]
   $trunk setSigType CLOCK
   place_buffer tile_eclk_root_$half $root_master $port_net $trunk $centre_x $spine_y0
+  set net [odb::dbNet_create $block tile_eclk_${half}_tiles]
+  $net setSigType CLOCK
+  set xs {}
   foreach column $columns {
-    set net [odb::dbNet_create $block tile_eclk_column$column]
-    $net setSigType CLOCK
     foreach index [list $column [expr {$column + 4}]] {
       set tile [lindex $tiles $index]
       set pin [$tile findITerm eclk]
@@ -115,9 +119,11 @@ foreach half {west east} columns {{0 1} {2 3}} {
       }
       place_buffer tile_eclk_leaf$index $buffer_master $net $leaf $x $leaf_y
     }
-    place_buffer tile_eclk_buffer$column $buffer_master $trunk $net $x $spine_mid
-    puts "== cts: tile column $column drives u_tile$column and u_tile[expr {$column + 4}]"
+    lappend xs $x
   }
+  place_buffer tile_eclk_buffer_$half $root_master $trunk $net \
+    [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] $spine_mid
+  puts "== cts: the $half half drives u_tile[join $columns {, u_tile}] and the tiles below them"
 }
 set_placement_padding -global -left 0 -right 0
 detailed_placement
@@ -193,6 +199,47 @@ for {set stage 1} {$stage <= 4} {incr stage} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# The register stages come in steps of about 24 ps, so the lead can overshoot.
+# Trim it with the size of the two branch roots, each of which drives one wire
+# to its half buffer: take the size whose lead beyond the tile's insertion
+# delay is nearest 15 ps, among those that keep the half buffers' input slew
+# within 10% of its slew behind a BUFx24. A root's input loads the port net,
+# which the register tree shares, so the lead is measured, not predicted.
+proc tile_lead {} {
+  global register_pins tile_pins tile_insertion
+  lassign [arrival_stats $register_pins] register_mean
+  lassign [arrival_stats $tile_pins] tile_mean
+  return [expr {$register_mean - $tile_mean - $tile_insertion}]
+}
+set best_size ""
+set best_gap 1e9
+set slew_limit ""
+foreach size {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8} {
+  foreach half {west east} {
+    replace_cell [get_cells tile_eclk_root_$half] [lindex [get_lib_cells */${size}_ASAP7_75t_$::primary_vt] 0]
+  }
+  estimate_parasitics -placement
+  set lead [tile_lead]
+  set slew 0.0
+  foreach half {west east} {
+    set slew [expr {max($slew, [get_property [get_pins tile_eclk_buffer_$half/A] slew_max])}]
+  }
+  puts [format "== cts: roots %s: tile lead %.1f ps beyond the insertion delay, half buffer slew %.1f ps" $size $lead $slew]
+  if {$slew_limit eq ""} {
+    set slew_limit [expr {1.1 * $slew}]
+  }
+  if {$slew <= $slew_limit && abs($lead - 15.0) < $best_gap} {
+    set best_gap [expr {abs($lead - 15.0)}]
+    set best_size $size
+  }
+}
+foreach half {west east} {
+  replace_cell [get_cells tile_eclk_root_$half] [lindex [get_lib_cells */${best_size}_ASAP7_75t_$::primary_vt] 0]
+}
+puts "== cts: branch roots are $best_size"
+detailed_placement
+estimate_parasitics -placement
 
 # Check the final lead of the tile pins
 lassign [arrival_stats $register_pins] register_mean
