@@ -188,7 +188,7 @@ Clocks
      - 60 and 8 ps
      - ``fclk`` scan chains
 
-The ``eclk`` trunk enters at the centre of the south edge, climbs the centre channel and runs along the spine with taps for the SRAM pairs, the spine registers and the eight tile clock pins. A tile's clock pin is driven earlier than the spine registers by the tile's own insertion delay, so that registers on both sides of a tile pin see about the same arrival. The tile branch is three buffer stages from the port: a BUFx24 root for each half of the die, a BUFx12 for each column of tiles in the middle of the spine, and a BUFx12 beside each tile clock pin, so that the large pin hangs on a wire of a few microns and its slew stays low and alike in every copy. That is shorter than the register tree but not short enough on the 90 um spine, so BUFx12 stages ahead of the register tree's root delay it until the tile pins lead their target by at least 10 ps at SS. The lead is set early because, linked flat, tile registers run later against the spine at FF than at SS. SRAM clock pins hang on the register tree ahead of their channel registers, so that SRAM inputs meet the SRAM's 50 ps hold at the fast corner with few buffers.
+The ``eclk`` trunk enters at the centre of the south edge, climbs the centre channel and runs along the spine with taps for the SRAM pairs, the spine registers and the eight tile clock pins. A tile's clock pin is driven earlier than the spine registers by the tile's own insertion delay, so that registers on both sides of a tile pin see about the same arrival. The tile branch is three buffer stages from the port: a root for each half of the die where the trunk enters the spine, a BUFx24 in the middle of the spine midway between the half's two columns of tiles, as far from each of its four tile pins, and a BUFx12 beside each tile clock pin, so that each pin hangs on a wire of a few microns and every copy gets the edge alike. That is shorter than the register tree but not short enough on the 90 um spine, so BUFx12 stages ahead of the register tree's root delay it until the tile pins lead their target by at least 10 ps at SS, and the size of the two roots then trims the lead beyond the tile's insertion delay to about 15 ps. The lead is set early because, linked flat, tile registers run later against the spine at FF than at SS. SRAM clock pins hang on the register tree ahead of their channel registers, so that SRAM inputs meet the SRAM's 50 ps hold at the fast corner with few buffers.
 
 Every crossing between ``eclk`` and ``fclk`` has a bound of ``set_max_delay -ignore_clock_latency`` (1.0 ns, and 0.8 ns on Gray pointer bits launched by ``eclk``) with ``set_false_path -hold``. No clock groups are used. Commands cross in an asynchronous queue with Gray pointers, read data returns through a handshake with held data, and ``rail_ack`` and the resets are synchronized by two flip-flops. The slave's view of the power state crosses as two single-bit levels, on and parked, each through its own synchronizer, because no 2-bit code of ``POWER`` changes one bit in every transition.
 

@@ -1,24 +1,28 @@
 #!/usr/bin/env bash
-# Engine timing ECO stage: extraction, repair, detailed routing of the patch
+# Engine timing ECO round: extraction, repair, detailed routing of the patch
 #
-# eco.sh BUILD THREADS
+# eco.sh BUILD THREADS IN OUT   (IN and OUT are database names in BUILD without
+# .odb: 5_route 5_eco for the first round, 5_eco 5_eco2 for the second)
 set -euo pipefail
 build=$1
 threads=$2
+export ENGINE_ECO_IN=$3
+export ENGINE_ECO_OUT=$4
 run() { openroad -exit -no_init -threads "$threads" "$@"; }
+out=$build/$ENGINE_ECO_OUT
 
-rm -f "$build/5_eco.odb" "$build/5_eco_placed.odb" "$build/5_eco_free_pins.txt"
-ENGINE_EXTRACT_ODB=$build/5_route.odb ENGINE_EXTRACT_SPEF=$build/5_route.spef run flow/engine/extract.tcl
+rm -f "$out.odb" "${out}_placed.odb" "${out}_free_pins.txt"
+ENGINE_EXTRACT_ODB=$build/$ENGINE_ECO_IN.odb ENGINE_EXTRACT_SPEF=$build/$ENGINE_ECO_IN.spef run flow/engine/extract.tcl
 run flow/engine/eco.tcl
-if [[ -f $build/5_eco.odb ]]; then
+if [[ -f $out.odb ]]; then
   exit 0
 fi
 
 # Route the patch; on DRT-1231, free the named pins' nets as well and retry
-log=$build/logs/eco_route.log
+log=$build/logs/${ENGINE_ECO_OUT#5_}_route.log
 for attempt in 1 2 3 4 5; do
   echo "eco: routing attempt $attempt"
-  if ENGINE_ECO_FREE_PINS=$build/5_eco_free_pins.txt run flow/engine/eco_route.tcl > "$log" 2>&1; then
+  if ENGINE_ECO_FREE_PINS=${out}_free_pins.txt run flow/engine/eco_route.tcl > "$log" 2>&1; then
     tail -n 3 "$log"
     exit 0
   fi
@@ -28,7 +32,7 @@ for attempt in 1 2 3 4 5; do
     echo "eco: routing failed for another reason than DRT-1231" >&2
     exit 1
   fi
-  echo "$pins" >> "$build/5_eco_free_pins.txt"
+  echo "$pins" >> "${out}_free_pins.txt"
   echo "eco: $(echo "$pins" | wc -l) pins without access point, their nets are freed for the next attempt"
 done
 echo "eco: routing still failed after five attempts" >&2

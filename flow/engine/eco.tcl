@@ -10,8 +10,11 @@
 source flow/engine/setup.tcl
 set reports $::engine_build/reports
 file mkdir $reports
+set in $::engine_build/$::env(ENGINE_ECO_IN)
+set out $::engine_build/$::env(ENGINE_ECO_OUT)
+set round [string range $::env(ENGINE_ECO_OUT) 2 end]
 
-engine_open $::engine_build/5_route.odb
+engine_open $in.odb
 set ::clock_tree_built 1
 read_sdc flow/engine/sle_engine.sdc
 engine_global_connect
@@ -74,19 +77,24 @@ proc eco_split_clock_net {net_name index} {
   set cx [expr {$sx / [llength $far] / $dbu}]
   set cy [expr {$sy / [llength $far] / $dbu}]
   insert_buffer -buffer_cell $cell -net $net -load_pins $far -location [list $cx $cy] \
-    -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
-  puts [format "eco: clock net %s: %d of %d sinks behind eco_clkbuf_%d (%s) at %.2f %.2f um" \
-    $net_name [llength $far] [llength $sinks] $index $cell $cx $cy]
+    -buffer_name ${::round}_clkbuf_$index -net_name ${::round}_clknet_$index
+  puts [format "eco: clock net %s: %d of %d sinks behind %s_clkbuf_%d (%s) at %.2f %.2f um" \
+    $net_name [llength $far] [llength $sinks] $::round $index $cell $cx $cy]
 }
 
 # Time on the routed layout's extracted wires, as sign-off does. They were
 # extracted in a session of their own, because extract_parasitics drops the
 # router's min-area patches from the database it runs on.
-set spef $::engine_build/5_route.spef
-read_spef -corner SS $spef
-read_spef -corner FF $spef
+read_spef -corner SS $in.spef
+read_spef -corner FF $in.spef
 set_propagated_clock [all_clocks]
-flow_report eco_before $reports $::engine_corners
+# Read the constraints once more on these wires, so that each port budget's
+# reference register is the one sign-off picks. Chosen on the database's own
+# estimate, it was another register, and the first ECO of this tree left a
+# 3.6 ps hold miss at FF from scan_in[20] that only sign-off saw.
+read_sdc flow/engine/sle_engine.sdc
+set_propagated_clock [all_clocks]
+flow_report ${round}_before $reports $::engine_corners
 
 set block [ord::get_db_block]
 set setup_wns [flow_slack SS max]
@@ -99,10 +107,11 @@ puts "eco: before repair, setup $setup_wns ps at SS, hold $hold_wns ps at FF,\
 if {$setup_wns >= $::env(ENGINE_SETUP_MARGIN) && $hold_wns >= $::env(ENGINE_HOLD_MARGIN)
     && [llength $slow_nets] == 0 && $slew_count == 0} {
   puts "eco: nothing to repair"
-  file copy -force $::engine_build/5_route.odb $::engine_build/5_eco.odb
-  set out [open $reports/eco.summary w]
-  puts $out "eco nothing_to_repair setup_SS_ps=$setup_wns hold_FF_ps=$hold_wns"
-  close $out
+  file copy -force $in.odb $out.odb
+  file copy -force $in.spef ${out}_after.spef
+  set summary [open $reports/$round.summary w]
+  puts $summary "$round nothing_to_repair setup_SS_ps=$setup_wns hold_FF_ps=$hold_wns"
+  close $summary
   exit 0
 }
 
@@ -129,6 +138,33 @@ foreach net_name $slow_nets {
   eco_split_clock_net $net_name $index
   incr index
 }
+# Input ports whose own net is over the slew limit get a buffer at the port.
+# repair_design leaves a port's net to buffer_ports, which skips inputs under
+# case analysis: test_mode, held low, drove two gates 45 um apart from the
+# SDC's BUFx2 at up to 335 ps on the first ECO of this tree.
+# The limit is the max_transition of the kit's cell inputs.
+set slew_limit 320.0
+set port_index 0
+foreach port [all_inputs] {
+  if {[get_full_name $port] in {eclk fclk}} continue
+  set bterm [sta::sta_to_db_port $port]
+  if {[$bterm getNet] eq "NULL"} continue
+  set net [get_nets [[$bterm getNet] getName]]
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= (1.0 - $::env(ENGINE_SLEW_MARGIN) / 100.0) * $slew_limit} continue
+  set box [$bterm getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$::primary_vt -net $net \
+    -location [list $px $py] -buffer_name ${round}_portbuf_$port_index -net_name ${round}_portnet_$port_index
+  puts [format "eco: port %s: %.1f ps at its loads, buffered at %.2f %.2f um" [get_full_name $port] $worst $px $py]
+  incr port_index
+}
+
 # Pin swaps, clones and buffer removal change connections of cells that stay
 # in place, which the comparison below would miss, so repair only adds and
 # resizes cells.
@@ -197,7 +233,7 @@ engine_global_connect
 check_placement -verbose
 
 # The patched placement and its guides; eco_route.tcl routes it in detail
-set out [open $::engine_build/5_eco_touched.txt w]
-puts $out [dict keys $touched]
-close $out
-write_db $::engine_build/5_eco_placed.odb
+set list [open ${out}_touched.txt w]
+puts $list [dict keys $touched]
+close $list
+write_db ${out}_placed.odb

@@ -7,8 +7,10 @@
 
 source flow/engine/setup.tcl
 set reports $::engine_build/reports
+set out $::engine_build/$::env(ENGINE_ECO_OUT)
+set round [string range $::env(ENGINE_ECO_OUT) 2 end]
 
-engine_open $::engine_build/5_eco_placed.odb
+engine_open ${out}_placed.odb
 set ::clock_tree_built 1
 read_sdc flow/engine/sle_engine.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -44,19 +46,19 @@ if {[info exists ::env(ENGINE_ECO_FREE_PINS)] && [file exists $::env(ENGINE_ECO_
 }
 puts "eco: $freed more nets lost their wires for pin access"
 
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ENGINE_ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $reports/${round}_drc.rpt -droute_end_iter $::env(ENGINE_ROUTE_ITERATIONS) -verbose 1
 set drc 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set drc [llength [regexp -all -inline {violation type} [exec cat $reports/eco_drc.rpt]]]
+if {[file exists $reports/${round}_drc.rpt]} {
+  set drc [llength [regexp -all -inline {violation type} [exec cat $reports/${round}_drc.rpt]]]
 }
-write_db $::engine_build/5_eco.odb
+write_db $out.odb
 
 # Report on fresh extraction of the patched layout, after the layout is written
-set touched [llength [exec cat $::engine_build/5_eco_touched.txt]]
+set touched [llength [exec cat ${out}_touched.txt]]
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::engine_build/5_eco_after.spef
-read_spef -corner SS $::engine_build/5_eco_after.spef
-read_spef -corner FF $::engine_build/5_eco_after.spef
+write_spef ${out}_after.spef
+read_spef -corner SS ${out}_after.spef
+read_spef -corner FF ${out}_after.spef
 set_propagated_clock [all_clocks]
 set clock_slew 0.0
 foreach pin [get_pins -hierarchical -filter "is_clock" *] {
@@ -65,5 +67,5 @@ foreach pin [get_pins -hierarchical -filter "is_clock" *] {
     set clock_slew $slew
   }
 }
-flow_report eco $reports $::engine_corners [list "touched_nets=$touched" "freed_nets=$freed" "drc=$drc" \
+flow_report $round $reports $::engine_corners [list "touched_nets=$touched" "freed_nets=$freed" "drc=$drc" \
   "slew_violations=[sta::max_slew_violation_count]" "clock_slew_SS_ps=[format %.1f $clock_slew]"]

@@ -58,7 +58,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	ENGINE_RTL_FILES="$(abspath $(ENGINE_RTL_FILES))" \
 	DONT_USE_CELLS="$(ENGINE_SYNTH_DONT_USE)" NUM_CORES=$(THREADS)
 
-.PHONY: engine engine-synth engine-floorplan engine-place engine-cts engine-route engine-eco engine-final engine-views engine-early engine-sources engine-image
+.PHONY: engine engine-synth engine-floorplan engine-place engine-cts engine-route engine-eco engine-eco2 engine-final engine-views engine-early engine-sources engine-image
 
 engine: engine-final
 
@@ -99,11 +99,20 @@ engine-eco: engine-route
 		-i "$(ENGINE_BUILD)/5_route.odb flow/engine/eco.sh flow/engine/extract.tcl flow/engine/eco.tcl flow/engine/eco_route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
 		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_SLEW_MARGIN) $(ENGINE_CLOCK_SLEW)" \
 		-o "$(ENGINE_BUILD)/5_eco.odb" \
-		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco.sh $(ENGINE_BUILD) $(ENGINE_THREADS)
+		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco.sh $(ENGINE_BUILD) $(ENGINE_THREADS) 5_route 5_eco
 
-engine-final: engine-eco
+# A second round on the first one's extracted wires, for what its own new
+# cells, clock splits and routing changed
+engine-eco2: engine-eco
+	@$(ENGINE_RUN) -n eco2 \
+		-i "$(ENGINE_BUILD)/5_eco.odb flow/engine/eco.sh flow/engine/extract.tcl flow/engine/eco.tcl flow/engine/eco_route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
+		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_SLEW_MARGIN) $(ENGINE_CLOCK_SLEW)" \
+		-o "$(ENGINE_BUILD)/5_eco2.odb" \
+		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco.sh $(ENGINE_BUILD) $(ENGINE_THREADS) 5_eco 5_eco2
+
+engine-final: engine-eco2
 	@$(ENGINE_RUN) -n final \
-		-i "$(ENGINE_BUILD)/5_eco.odb flow/engine/final.tcl flow/engine/grid_join.tcl flow/engine/stream_gds.sh $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
+		-i "$(ENGINE_BUILD)/5_eco2.odb flow/engine/final.tcl flow/engine/grid_join.tcl flow/engine/stream_gds.sh $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
 		-s "$(ENGINE_VT)" -o "$(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.gds $(ENGINE_BUILD)/6_final.spef" \
 		-- sh -c '$(ENGINE_OPENROAD) flow/engine/final.tcl && flow/engine/stream_gds.sh $(ENGINE_BUILD) "$(ENGINE_LEFS)" "$(ENGINE_GDS)"'
 
