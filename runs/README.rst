@@ -150,5 +150,32 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 0 outside the stock rules
      - 4,495 um2 (top cells)
      - ``engine/signoff_second.rst``
+   * - tile, rebuilt from an empty build folder at 8 threads, whole sign-off run repeated
+     - sign-off, SIGNOFF PASS
+     - +22.1 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - 0
+     - 3,028 um2
+     - ``engine/signoff_third.rst``
+   * - engine, b685102, a column buffer and a pin buffer for each tile
+     - detailed route, stopped in its first iterations (tile lead 28 ps over its aim)
+     - +9.3 ps (global route)
+     - 0
+     - +7.4 ps (global route, mode flow)
+     - 0
+     - not run to the end
+     - not read
+     - ``engine/signoff_third.rst``
+   * - engine, 2859d66, one branch a half, route, ECO and final, third whole sign-off run
+     - sign-off, SIGNOFF OPEN (slack and electrical open)
+     - every register path passes; frst_n to ahb_hreadyout -259.8 ps
+     - 0 on register paths
+     - -3.6 ps (scan_in[20] into u_trace_west)
+     - 0
+     - 0 outside the stock rules
+     - 4,501 um2 (top cells)
+     - ``engine/signoff_third.rst``
 
-``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from its second whole run, which failed).
+``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from its third whole run, which is open).

@@ -93,22 +93,22 @@ engine-route: engine-cts
 		-o "$(ENGINE_BUILD)/5_route.odb" \
 		-- $(ENGINE_OPENROAD) flow/engine/route.tcl
 
-# Timing ECO on the routed database, on its extracted wires
-engine-eco: engine-route
-	@$(ENGINE_RUN) -n eco \
-		-i "$(ENGINE_BUILD)/5_route.odb flow/engine/eco.sh flow/engine/extract.tcl flow/engine/eco.tcl flow/engine/eco_route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
+# Timing ECO rounds on a routed database, on its extracted wires: the first on
+# the route, a second on the first one's layout, for what its own new cells,
+# clock splits and routing changed. $(call engine_eco,NAME,IN,OUT)
+define engine_eco
+	@$(ENGINE_RUN) -n $(1) \
+		-i "$(ENGINE_BUILD)/$(2).odb flow/engine/eco.sh flow/engine/extract.tcl flow/engine/eco.tcl flow/engine/eco_route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
 		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_SLEW_MARGIN) $(ENGINE_CLOCK_SLEW)" \
-		-o "$(ENGINE_BUILD)/5_eco.odb" \
-		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco.sh $(ENGINE_BUILD) $(ENGINE_THREADS) 5_route 5_eco
+		-o "$(ENGINE_BUILD)/$(3).odb" \
+		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco.sh $(ENGINE_BUILD) $(ENGINE_THREADS) $(2) $(3)
+endef
 
-# A second round on the first one's extracted wires, for what its own new
-# cells, clock splits and routing changed
+engine-eco: engine-route
+	$(call engine_eco,eco,5_route,5_eco)
+
 engine-eco2: engine-eco
-	@$(ENGINE_RUN) -n eco2 \
-		-i "$(ENGINE_BUILD)/5_eco.odb flow/engine/eco.sh flow/engine/extract.tcl flow/engine/eco.tcl flow/engine/eco_route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
-		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_SLEW_MARGIN) $(ENGINE_CLOCK_SLEW)" \
-		-o "$(ENGINE_BUILD)/5_eco2.odb" \
-		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco.sh $(ENGINE_BUILD) $(ENGINE_THREADS) 5_eco 5_eco2
+	$(call engine_eco,eco2,5_eco,5_eco2)
 
 engine-final: engine-eco2
 	@$(ENGINE_RUN) -n final \
