@@ -178,4 +178,14 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 4,501 um2 (top cells)
      - ``engine/signoff_third.rst``
 
-``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from its third whole run, which is open).
+   * - engine, 2859d66 route, two ECO rounds of 86c1a81, fourth whole sign-off run and its repeat
+     - sign-off, SIGNOFF FAIL on a stale pending row, then SIGNOFF OPEN (slack open)
+     - every path passes but frst_n to ahb_hreadyout -259.4 ps
+     - 0 on register paths
+     - +8.7 ps
+     - 0
+     - 0 outside the stock rules
+     - 4,517 um2 (top cells)
+     - ``engine/signoff_fourth.rst``
+
+``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the repeat of its fourth whole run).
