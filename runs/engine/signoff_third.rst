@@ -4,7 +4,7 @@ Engine: the tile clock branch rebuilt, a new layout and the third whole sign-off
 This record follows ``signoff_second.rst``. The build folder was empty at the
 start of this run, so both levels were built again from the committed files:
 ``make tile-views`` at 8 threads, ``signoff run signoff/sle_tile.toml -j 4
---record``, then ``make engine`` at 14 threads with the flow changes of
+--record`` (on commit b685102), then ``make engine`` at 14 threads with the flow changes of
 commits b685102 and 2859d66, then ``signoff run signoff/sle_engine.toml -j 10
 --record`` and the project's own checks.
 

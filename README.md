@@ -6,14 +6,14 @@ kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emul
 
 The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engine's picture and its static IR maps (drawn by `scripts/ir_map.py` from sign-off's voltage tables) are of the fourth whole run's layout. The IR maps are in [runs/engine/sle_engine_ir_VDD.png](runs/engine/sle_engine_ir_VDD.png), [runs/engine/sle_engine_ir_VDD_EV.png](runs/engine/sle_engine_ir_VDD_EV.png) and [runs/engine/sle_engine_ir_VSS.png](runs/engine/sle_engine_ir_VSS.png).
 
-**Status: the engine is not signed off. Its only open item is the plan's combinational `frst_n` to `ahb_hreadyout` and `ahb_hresp` path, which misses its bound by 259.4 ps at SS and is listed in `signoff/pending`.** The evaluator tile gives SIGNOFF PASS on its whole run, repeated on commit 2859d66 after the tile was rebuilt from an empty build folder, with the same figures as before. The engine was rebuilt from its floorplan with the flow of commit 2859d66 (a symmetric clock branch for each half of the tiles, a buffer beside each tile clock pin, a flow-only hold margin at the tile clock pins), routed with no violation, repaired by the two ECO rounds of commit 86c1a81 on extracted wires and streamed to GDS. Its fourth whole sign-off run ([record](runs/engine/signoff_fourth.rst)) passes 27 checks; every electrical item passes, and `slack` keeps only the `frst_n` path (worst hold +8.7 ps). That run's verdict was SIGNOFF FAIL only because `electrical` still had a pending row with nothing left under it; the row is removed, and the whole run repeated on the same layout gave SIGNOFF OPEN: 28 checks pass, and `slack` is open on that path alone. Flat timing and the clock arrival check pass on this layout. The earlier runs and the fixes they called for are in [runs/engine/signoff_first.rst](runs/engine/signoff_first.rst), [runs/engine/signoff_second.rst](runs/engine/signoff_second.rst) and [runs/engine/signoff_third.rst](runs/engine/signoff_third.rst). The RTL is frozen as of commit 86d1aad. The figures below come from the runs named in the last column.
+**Status: the engine is not signed off. Its only open sign-off item is the plan's combinational `frst_n` to `ahb_hreadyout` and `ahb_hresp` path, which misses its bound by 259.4 ps at SS and is listed in `signoff/pending`.** The evaluator tile gives SIGNOFF PASS on its whole run, repeated on commit b685102 after the tile was rebuilt from an empty build folder, with the same figures as before. The engine was rebuilt from its floorplan with the flow of commit 2859d66 (a symmetric clock branch for each half of the tiles, a buffer beside each tile clock pin, a flow-only hold margin at the tile clock pins), routed with no violation, repaired by the two ECO rounds of commit 86c1a81 on extracted wires and streamed to GDS. Its fourth whole sign-off run ([record](runs/engine/signoff_fourth.rst)) passes 27 checks; every electrical item passes, and `slack` keeps only the `frst_n` path (worst hold +8.7 ps). That run's verdict was SIGNOFF FAIL only because `electrical` still had a pending row with nothing left under it; the row is removed, and the whole run repeated on the same layout gave SIGNOFF OPEN: 28 checks pass, and `slack` is open on that path alone. Flat timing and the clock arrival check pass on this layout. The earlier runs and the fixes they called for are in [runs/engine/signoff_first.rst](runs/engine/signoff_first.rst), [runs/engine/signoff_second.rst](runs/engine/signoff_second.rst) and [runs/engine/signoff_third.rst](runs/engine/signoff_third.rst). The RTL is frozen as of commit 86d1aad. The figures below come from the runs named in the last column.
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Evaluations per cycle | at least 32 | 32.0 | bench `+test=workload` under `signoff` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run signoff/sle_tile.toml`, repeated on commit 2859d66 after a rebuild, [record](runs/tile/signoff.rst), [repeat](runs/engine/signoff_third.rst) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run signoff/sle_tile.toml`, repeated on commit b685102 after a rebuild, [record](runs/tile/signoff.rst), [repeat](runs/engine/signoff_third.rst) |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN on the repeat of the fourth whole run: 28 checks pass; `slack` is open, on the planned `frst_n` path only, with its pending row | fourth whole run and its repeat, ECO of 86c1a81, [record](runs/engine/signoff_fourth.rst) |
 | Tile setup at SS and hold at FF | no violation | +22.1 ps and +4.9 ps, both modes | tile sign-off run |
 | Engine setup and hold, every mode | no violation | every path passes at SS, TT and FF in func, evoff and shift (worst hold +8.7 ps) but the raw `frst_n` to `ahb_hreadyout` output path, -259.4 ps at SS (open); the second ECO round's own figures on fresh extraction +8.1 ps setup at SS and +3.8 ps hold at FF | fourth whole run |
