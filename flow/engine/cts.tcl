@@ -144,10 +144,24 @@ proc arrival_stats {pins} {
   return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# Read the tile's own slow-corner insertion delay from its Liberty
-set liberty [open $::tile_lib(SS)]
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $liberty] -> tile_insertion
-close $liberty
+# Read the tile's slow-corner insertion delay, measured flat (tile_insertion.tcl).
+# The Liberty view's figure carries the 5% late derate and the engine's clock
+# edge: aimed with it (224.2 ps), the copies' registers came 18 ps ahead of the
+# flat figure on the first route of the 350 x 250 um outline. The arrivals
+# read below carry the late derate too, so the flat figure is derated alike.
+set tile_insertion ""
+set handle [open $::engine_build/tile_insertion.txt]
+foreach line [split [read $handle] \n] {
+  if {[lindex $line 0] eq "SS"} {
+    set tile_insertion [expr {1.05 * [lindex $line 1]}]
+  }
+}
+close $handle
+if {$tile_insertion eq ""} {
+  error "cts: tile_insertion.txt has no SS figure"
+}
+set tile_lead $::env(ENGINE_TILE_LEAD)
+puts [format "== cts: tile insertion %.1f ps at SS, derated; pins aimed %.1f ps early" $tile_insertion $tile_lead]
 
 # Delay the tile branch until each tile pin leads the mean register arrival by
 # the tile's insertion delay. Each stage is a BUFx12 beside the branch roots.
@@ -167,7 +181,7 @@ set target [expr {$register_mean - $tile_insertion}]
 for {set stage 1} {$stage <= 8} {incr stage} {
   lassign [arrival_stats $tile_pins] tile_mean
   puts [format "== cts: tile pins at %.1f ps, target %.1f ps" $tile_mean $target]
-  if {$tile_mean > $target - 15.0} break
+  if {$tile_mean > $target - $tile_lead - 15.0} break
   foreach half {west east} {
     insert_buffer -net tile_eclk_$half -buffer_cell BUFx12_ASAP7_75t_$::primary_vt \
       -location [list [um $centre_x] [um $spine_y0]] -buffer_name tile_eclk_delay_${half}$stage -net_name tile_eclk_$half
@@ -176,9 +190,8 @@ for {set stage 1} {$stage <= 8} {incr stage} {
   estimate_parasitics -placement
 }
 
-# Delay the register tree instead until the tile pins lead their target by 10 ps.
-# Linked flat, a tile whose pin met the target at SS had its registers 14 ps
-# after the spine's at SS and 23 ps after at FF, so the pins are set early.
+# Delay the register tree instead until the tile pins lead their target by the
+# aimed lead.
 # Each stage is a BUFx12 ahead of the tree's root, on every load of the port
 # net but the tile branch roots.
 for {set stage 1} {$stage <= 4} {incr stage} {
@@ -186,7 +199,7 @@ for {set stage 1} {$stage <= 4} {incr stage} {
   lassign [arrival_stats $tile_pins] tile_mean
   set target [expr {$register_mean - $tile_insertion}]
   puts [format "== cts: registers at %.1f ps, tile pins at %.1f ps, target %.1f ps" $register_mean $tile_mean $target]
-  if {$tile_mean < $target - 10.0} break
+  if {$tile_mean < $target - $tile_lead} break
   set loads {}
   foreach iterm [$port_net getITerms] {
     if {![string match tile_eclk_* [[$iterm getInst] getName]]} {
@@ -203,7 +216,7 @@ for {set stage 1} {$stage <= 4} {incr stage} {
 # The register stages come in steps of about 24 ps, so the lead can overshoot.
 # Trim it with the size of the two branch roots, each of which drives one wire
 # to its half buffer: take the size whose lead beyond the tile's insertion
-# delay is nearest 15 ps, among those that keep the half buffers' input slew
+# delay is nearest the aimed lead, among those that keep the half buffers' input slew
 # within 10% of its slew behind a BUFx24. A root's input loads the port net,
 # which the register tree shares, so the lead is measured, not predicted.
 proc tile_lead {} {
@@ -229,8 +242,8 @@ foreach size {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8} {
   if {$slew_limit eq ""} {
     set slew_limit [expr {1.1 * $slew}]
   }
-  if {$slew <= $slew_limit && abs($lead - 15.0) < $best_gap} {
-    set best_gap [expr {abs($lead - 15.0)}]
+  if {$slew <= $slew_limit && abs($lead - $tile_lead) < $best_gap} {
+    set best_gap [expr {abs($lead - $tile_lead)}]
     set best_size $size
   }
 }

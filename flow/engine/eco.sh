@@ -2,7 +2,7 @@
 # Engine timing ECO round: extraction, repair, detailed routing of the patch
 #
 # eco.sh BUILD THREADS IN OUT   (IN and OUT are database names in BUILD without
-# .odb: 5_grid 5_eco for the first round, 5_eco 5_eco2 for the second)
+# .odb: 5_route 5_eco for the first round, 5_eco 5_eco2 for the second)
 set -euo pipefail
 build=$1
 threads=$2

@@ -97,6 +97,10 @@ set_propagated_clock [all_clocks]
 flow_report ${round}_before $reports $::engine_corners
 
 set block [ord::get_db_block]
+
+source flow/engine/branch_balance.tcl
+
+
 set setup_wns [flow_slack SS max]
 set hold_wns [flow_slack FF min]
 set slow_nets [eco_slow_clock_nets $::env(ENGINE_CLOCK_SLEW)]
@@ -105,7 +109,7 @@ puts "eco: before repair, setup $setup_wns ps at SS, hold $hold_wns ps at FF,\
   $slew_count pins over the slew limit, [llength $slow_nets] clock nets over\
   $::env(ENGINE_CLOCK_SLEW) ps at a clock pin"
 if {$setup_wns >= $::env(ENGINE_SETUP_MARGIN) && $hold_wns >= $::env(ENGINE_HOLD_MARGIN)
-    && [llength $slow_nets] == 0 && $slew_count == 0} {
+    && [llength $slow_nets] == 0 && $slew_count == 0 && $branch_swaps == 0} {
   puts "eco: nothing to repair"
   file copy -force $in.odb $out.odb
   file copy -force $in.spef ${out}_after.spef

@@ -9,6 +9,12 @@ ENGINE_SDC = flow/engine/sle_engine.sdc flow/engine/sle_engine_shift.sdc
 ENGINE_PLACE_DENSITY ?= 0.35
 ENGINE_SETUP_MARGIN ?= 10
 ENGINE_HOLD_MARGIN ?= 10
+# How far the tile clock pins are aimed ahead of the spine registers less the
+# tile's flat insertion delay, in ps at SS on the placement's wires. Routing
+# moved the copies a further 8 ps ahead, and the ECO rounds can only delay a
+# copy (by threshold swaps in its branch), so the aim is early; at FF the
+# copies came 25 ps later against the spine than at SS.
+ENGINE_TILE_LEAD ?= 10
 # ECO on extracted wires: slew margin in percent of each limit, and the clock
 # pin slew at SS above which a clock net is split (sign-off's limit, 60 ps at
 # the typical corner, reads about 63 ps at SS on this tree)
@@ -46,7 +52,7 @@ export ENGINE_TILE_LEF = $(abspath $(ENGINE_TILE_VIEWS))/sle_tile.lef
 export ENGINE_TILE_LIB_SS = $(abspath $(ENGINE_TILE_VIEWS))/sle_tile_SS.lib
 export ENGINE_TILE_LIB_FF = $(abspath $(ENGINE_TILE_VIEWS))/sle_tile_FF.lib
 export ENGINE_TILE_GDS = $(abspath $(dir $(ENGINE_TILE_VIEWS)))/6_final.gds
-export ENGINE_PLACE_DENSITY ENGINE_SETUP_MARGIN ENGINE_HOLD_MARGIN ENGINE_ROUTE_MAX_WNS ENGINE_ROUTE_ITERATIONS
+export ENGINE_PLACE_DENSITY ENGINE_SETUP_MARGIN ENGINE_HOLD_MARGIN ENGINE_TILE_LEAD ENGINE_ROUTE_MAX_WNS ENGINE_ROUTE_ITERATIONS
 export ENGINE_SLEW_MARGIN ENGINE_CLOCK_SLEW
 
 ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -58,7 +64,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	ENGINE_RTL_FILES="$(abspath $(ENGINE_RTL_FILES))" \
 	DONT_USE_CELLS="$(ENGINE_SYNTH_DONT_USE)" NUM_CORES=$(THREADS)
 
-.PHONY: engine engine-synth engine-floorplan engine-place engine-cts engine-route engine-grid engine-eco engine-eco2 engine-final engine-views engine-early engine-sources engine-image
+.PHONY: engine engine-synth engine-floorplan engine-place engine-insertion engine-cts engine-route engine-eco engine-eco2 engine-final engine-views engine-early engine-sources engine-image
 
 engine: engine-final
 
@@ -70,7 +76,7 @@ engine-synth:
 
 engine-floorplan: engine-synth
 	@$(ENGINE_RUN) -n floorplan \
-		-i "$(ENGINE_BUILD)/1_synth.v flow/engine/floorplan.tcl flow/engine/pins.tcl flow/engine/pdn.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
+		-i "$(ENGINE_BUILD)/1_synth.v flow/engine/floorplan.tcl flow/engine/pins.tcl flow/engine/pdn.tcl flow/engine/grid_clear.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
 		-s "$(ENGINE_VT)" -o "$(ENGINE_BUILD)/2_floorplan.odb $(ENGINE_BUILD)/2_bumps.csv" \
 		-- $(ENGINE_OPENROAD) flow/engine/floorplan.tcl
 
@@ -80,10 +86,20 @@ engine-place: engine-floorplan
 		-s "$(ENGINE_VT) $(ENGINE_PLACE_DENSITY) $(ENGINE_SETUP_MARGIN)" -o "$(ENGINE_BUILD)/3_place.odb" \
 		-- $(ENGINE_OPENROAD) flow/engine/place.tcl
 
-engine-cts: engine-place
+# The tile's clock insertion delay at SS and FF, measured flat on its final
+# netlist and extracted wires, one sta session a corner
+engine-insertion:
+	@$(ENGINE_RUN) -n insertion \
+		-i "flow/engine/tile_insertion.tcl $(ENGINE_TILE_VIEWS)/sle_tile.v $(ENGINE_TILE_VIEWS)/sle_tile.spef" \
+		-o "$(ENGINE_BUILD)/tile_insertion.txt" \
+		-- sh -c 'rm -f $(ENGINE_BUILD)/tile_insertion.txt && for corner in SS FF; do \
+			INSERTION_CORNER=$$corner INSERTION_NETLIST=$(ENGINE_TILE_VIEWS)/sle_tile.v INSERTION_SPEF=$(ENGINE_TILE_VIEWS)/sle_tile.spef \
+			INSERTION_OUT=$(ENGINE_BUILD)/tile_insertion.txt sta -no_init -no_splash -exit -threads 2 flow/engine/tile_insertion.tcl || exit 1; done'
+
+engine-cts: engine-place engine-insertion
 	@$(ENGINE_RUN) -n cts \
-		-i "$(ENGINE_BUILD)/3_place.odb flow/engine/cts.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
-		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN)" -o "$(ENGINE_BUILD)/4_cts.odb" \
+		-i "$(ENGINE_BUILD)/3_place.odb $(ENGINE_BUILD)/tile_insertion.txt flow/engine/cts.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
+		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_TILE_LEAD)" -o "$(ENGINE_BUILD)/4_cts.odb" \
 		-- $(ENGINE_OPENROAD) flow/engine/cts.tcl
 
 engine-route: engine-cts
@@ -98,21 +114,14 @@ engine-route: engine-cts
 # clock splits and routing changed. $(call engine_eco,NAME,IN,OUT)
 define engine_eco
 	@$(ENGINE_RUN) -n $(1) \
-		-i "$(ENGINE_BUILD)/$(2).odb flow/engine/eco.sh flow/engine/extract.tcl flow/engine/eco.tcl flow/engine/eco_route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
+		-i "$(ENGINE_BUILD)/$(2).odb $(ENGINE_BUILD)/tile_insertion.txt flow/engine/eco.sh flow/engine/extract.tcl flow/engine/eco.tcl flow/engine/branch_balance.tcl flow/engine/eco_route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
 		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_SLEW_MARGIN) $(ENGINE_CLOCK_SLEW)" \
 		-o "$(ENGINE_BUILD)/$(3).odb" \
 		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco.sh $(ENGINE_BUILD) $(ENGINE_THREADS) $(2) $(3)
 endef
 
-# Cut the spine grid back from the tile pin edges on the routed layout
-engine-grid: engine-route
-	@$(ENGINE_RUN) -n grid \
-		-i "$(ENGINE_BUILD)/5_route.odb flow/engine/grid_trim.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
-		-s "$(ENGINE_VT)" -o "$(ENGINE_BUILD)/5_grid.odb" \
-		-- $(ENGINE_OPENROAD) flow/engine/grid_trim.tcl
-
-engine-eco: engine-grid
-	$(call engine_eco,eco,5_grid,5_eco)
+engine-eco: engine-route
+	$(call engine_eco,eco,5_route,5_eco)
 
 engine-eco2: engine-eco
 	$(call engine_eco,eco2,5_eco,5_eco2)

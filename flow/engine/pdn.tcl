@@ -28,6 +28,8 @@ define_pdn_grid -name srams -macro -cells fakeram7_128x64 -voltage_domains CORE 
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+source flow/engine/grid_clear.tcl
+grid_clear_tile_edges $block
 pdngen -reset
 
 # Draw M8 and M9 from the bump table. M9 holds a group of straps at each
