@@ -142,6 +142,66 @@ foreach net_name $slow_nets {
   eco_split_clock_net $net_name $index
   incr index
 }
+# Port registers of eclk that take the edge late against the mean of all of
+# them move one level up the tree, onto the net that drives their leaf buffer.
+# Sign-off holds each within 50 ps of that mean; on the second ECO round of
+# the 350 x 250 um outline, one leaf buffer 62 um from its driver clocked
+# seven response FIFO registers and two crossbar registers 59 ps after it.
+# Their old and new clock nets are routed again.
+set port_skew_limit 40.0
+set moved_nets {}
+set eclk_regs {}
+foreach pin [all_registers -clock eclk -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {![regexp {^u_tile|\.u_ram/} $name]} {
+    dict set eclk_regs [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+}
+set port_regs {}
+set port_pins {}
+foreach path [find_timing_paths -from [get_ports {stim_data[*] stim_valid resp_ready scan_in[*]}] \
+    -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_pins [get_property $path endpoint]
+}
+foreach path [find_timing_paths -to [get_ports {stim_ready resp_data[*] resp_valid scan_out[*]}] \
+    -path_delay max -group_path_count 100000 -endpoint_path_count 100000] {
+  lappend port_pins [get_property $path startpoint]
+}
+foreach pin $port_pins {
+  # ports among the start points have no cell
+  if {[catch {get_full_name [get_cells -of_objects $pin]} cell]} continue
+  if {[dict exists $eclk_regs $cell]} {
+    dict set port_regs $cell [dict get $eclk_regs $cell]
+  }
+}
+if {[dict size $port_regs] > 0} {
+  set total 0.0
+  dict for {cell pin} $port_regs {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set port_mean [expr {$total / [dict size $port_regs]}]
+  set moved 0
+  dict for {cell pin} $port_regs {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival - $port_mean <= $port_skew_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf_net [$iterm getNet]
+    set leaf_driver [$leaf_net getFirstOutput]
+    if {$leaf_driver eq "NULL"} continue
+    set leaf_buffer [$leaf_driver getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    if {$parent eq "NULL"} continue
+    $iterm disconnect
+    $iterm connect $parent
+    dict set moved_nets [$leaf_net getName] $leaf_net
+    dict set moved_nets [$parent getName] $parent
+    incr moved
+    puts [format "eco: port register %s: %.1f ps against the port mean %.1f at SS, clock moved from %s to %s" \
+      $cell $arrival $port_mean [$leaf_net getName] [$parent getName]]
+  }
+  puts "eco: [dict size $port_regs] eclk port registers, $moved moved up the tree"
+}
+
 # Input ports whose own net is over the slew limit get a buffer at the port.
 # repair_design leaves a port's net to buffer_ports, which skips inputs under
 # case analysis: test_mode, held low, drove two gates 45 um apart from the
@@ -179,8 +239,12 @@ repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 # Hold buffers drive their wires from small cells, and the first pass ran
 # before they existed, so repair slew once more. The ECO of b5172c6, with one
-# pass, left three pins 3 to 9% over the slew limit at SS.
-repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)
+# pass, left three pins 3 to 9% over the slew limit at SS. On the third round
+# of the 350 x 250 um outline this pass stopped with RSZ-0074 (no global route
+# tree for a net); the slew count in the round's summary still judges it.
+if {[catch {repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)} message]} {
+  puts "eco: the second slew repair stopped: $message"
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
@@ -208,6 +272,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $moved_nets {
+  dict set touched $name $net
 }
 # No cell may have gone, since buffer removal is off
 foreach name [array names before] {
