@@ -34,7 +34,7 @@ ENGINE_RTL_FILES ?= $(filter-out $(filter-out rtl/sle_pkg.sv rtl/sle_clock_gate.
 
 ENGINE_RUN = flow/common/run_stage.sh -d $(ENGINE_BUILD)
 # The layout stages run on the whole machine, pinned so that they repeat exactly
-ENGINE_THREADS ?= 14
+ENGINE_THREADS ?= 8
 ENGINE_OPENROAD = env ASAP7_USE_VT="$(ENGINE_VT)" openroad -exit -no_init -threads $(ENGINE_THREADS)
 ENGINE_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/engine/setup.tcl $(ENGINE_SDC)
 ENGINE_TILE_FILES = $(ENGINE_TILE_VIEWS)/sle_tile.lef $(ENGINE_TILE_VIEWS)/sle_tile_SS.lib $(ENGINE_TILE_VIEWS)/sle_tile_FF.lib

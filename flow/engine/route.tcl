@@ -12,10 +12,11 @@ set_propagated_clock [all_clocks]
 # with a free track on each side. Routed among the data nets, the branch took
 # whatever layer and track was left: on the fourth run's layout one column of
 # the east half ran on M4 between two data wires and the other on M6 alone, and
-# the pins of the two columns took the edge 14 ps apart. The wires are twice
-# the width too: at single width the 136 um trunk of each half read 2.1 kohm,
-# and the east half's 3.4 fF more coupling put its pins 16 to 20 ps after the
-# west's on the first route of the 350 x 250 um outline.
+# the pins of the two columns took the edge 14 ps apart. The wires stay at
+# single width: at double width the router left M5 and M6 and ran 90 um of
+# each trunk on M4 and 45 um of the west half's branch on M2. The difference
+# that coupling leaves between the halves (16 to 20 ps on the first route of
+# the 350 x 250 um outline) is taken out by the ECO rounds.
 set block [ord::get_db_block]
 set branch_nets {}
 foreach inst [$block getInsts] {
@@ -37,7 +38,7 @@ foreach inst [$block getInsts] {
 if {[llength $branch_nets] < 4} {
   error "route: found [llength $branch_nets] tile clock branch nets, expected at least 4"
 }
-create_ndr -name tile_clock -spacing {M5:M6 *3} -width {M5:M6 *2}
+create_ndr -name tile_clock -spacing {M5:M6 *3}
 foreach net $branch_nets {
   assign_ndr -ndr tile_clock -net [$net getName]
 }
