@@ -232,19 +232,29 @@ foreach port [all_inputs] {
 # Pin swaps, clones and buffer removal change connections of cells that stay
 # in place, which the comparison below would miss, so repair only adds and
 # resizes cells.
-repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN) -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+#
+# On a third round of the 350 x 250 um outline the resizer stopped twice with
+# RSZ-0074 (no global route tree for a net that an earlier round had routed
+# again), once in setup repair and once in the second slew repair. A repair
+# that stops is run once more, and if it stops again the round goes on: the
+# round's summary and sign-off judge what is left.
+proc eco_repair {label command} {
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    if {![catch {uplevel #0 $command} message]} {
+      return
+    }
+    puts "eco: $label stopped (attempt $attempt): $message"
+  }
+}
+eco_repair "slew repair" {repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)}
+eco_repair "setup repair" {repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN) -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+eco_repair "hold repair" {repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 # Hold buffers drive their wires from small cells, and the first pass ran
 # before they existed, so repair slew once more. The ECO of b5172c6, with one
-# pass, left three pins 3 to 9% over the slew limit at SS. On the third round
-# of the 350 x 250 um outline this pass stopped with RSZ-0074 (no global route
-# tree for a net); the slew count in the round's summary still judges it.
-if {[catch {repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)} message]} {
-  puts "eco: the second slew repair stopped: $message"
-}
+# pass, left three pins 3 to 9% over the slew limit at SS.
+eco_repair "second slew repair" {repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && [lindex $before($name) 0] ne [[$inst getMaster] getName]} {

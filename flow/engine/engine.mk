@@ -33,7 +33,7 @@ ENGINE_ALL_RTL = $(if $(wildcard $(ENGINE_DESIGN)),$(shell python3 -c 'import js
 ENGINE_RTL_FILES ?= $(filter-out $(filter-out rtl/sle_pkg.sv rtl/sle_clock_gate.sv,$(TILE_RTL_FILES)),$(ENGINE_ALL_RTL))
 
 ENGINE_RUN = flow/common/run_stage.sh -d $(ENGINE_BUILD)
-# The layout stages run on the whole machine, pinned so that they repeat exactly
+# The layout stages run on 8 of the 15 cores, pinned so that they repeat exactly
 ENGINE_THREADS ?= 8
 ENGINE_OPENROAD = env ASAP7_USE_VT="$(ENGINE_VT)" openroad -exit -no_init -threads $(ENGINE_THREADS)
 ENGINE_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/engine/setup.tcl $(ENGINE_SDC)
