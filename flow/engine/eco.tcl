@@ -233,17 +233,33 @@ foreach port [all_inputs] {
 # in place, which the comparison below would miss, so repair only adds and
 # resizes cells.
 #
-# On a third round of the 350 x 250 um outline the resizer stopped twice with
-# RSZ-0074 (no global route tree for a net that an earlier round had routed
-# again), once in setup repair and once in the second slew repair. A repair
-# that stops is run once more, and if it stops again the round goes on: the
-# round's summary and sign-off judge what is left.
+# On a third round of the 350 x 250 um outline the resizer stopped with
+# RSZ-0074 (no global route tree for a net, found route to 1 pins), on the
+# same net at every try, in setup repair and in the second slew repair. Such
+# a net gets its driver disconnected and connected again, so that the
+# incremental global router routes it anew, and it is routed again in detail;
+# then the repair runs once more. After five stops the round goes on, and its
+# summary and sign-off judge what is left.
 proc eco_repair {label command} {
-  for {set attempt 1} {$attempt <= 2} {incr attempt} {
-    if {![catch {uplevel #0 $command} message]} {
+  global block moved_nets
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set ::eco_repair_log ""
+    if {![catch {uplevel #0 [list tee -variable ::eco_repair_log $command]} message]} {
       return
     }
     puts "eco: $label stopped (attempt $attempt): $message"
+    if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $::eco_repair_log -> name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    $driver disconnect
+    $driver connect $net
+    dict set moved_nets $name $net
+    puts "eco: net $name is routed anew"
   }
 }
 eco_repair "slew repair" {repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)}
