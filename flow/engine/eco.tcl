@@ -240,6 +240,7 @@ foreach port [all_inputs] {
 # incremental global router routes it anew, and it is routed again in detail;
 # then the repair runs once more. After five stops the round goes on, and its
 # summary and sign-off judge what is left.
+# The command is a list with its values in place, because tee runs it as given.
 proc eco_repair {label command} {
   global block moved_nets
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
@@ -262,15 +263,15 @@ proc eco_repair {label command} {
     puts "eco: net $name is routed anew"
   }
 }
-eco_repair "slew repair" {repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)}
-eco_repair "setup repair" {repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN) -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
-eco_repair "hold repair" {repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+eco_repair "slew repair" [list repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)]
+eco_repair "setup repair" [list repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN) -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
+eco_repair "hold repair" [list repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
 # Hold buffers drive their wires from small cells, and the first pass ran
 # before they existed, so repair slew once more. The ECO of b5172c6, with one
 # pass, left three pins 3 to 9% over the slew limit at SS.
-eco_repair "second slew repair" {repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)}
+eco_repair "second slew repair" [list repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
