@@ -320,9 +320,9 @@ The ``eclk`` trunk enters at the centre of the south edge, climbs the centre cha
 1. The SRAM and tile clock pins are taken off the net, and the register tree is built from BUFx12 cells with sink clustering. Left on the net, the tile pins made the builder delay every register to match the tile's insertion delay.
 2. Each SRAM pair gets its own BUFx12, driven from the net that clocks the pair's address clock gate, so that both SRAMs see the edge ahead of the registers behind that gate and their inputs meet the SRAM's 50 ps hold at the fast corner with few buffers.
 3. The tile branch is three buffer stages from the port: a root for each half of the die where the trunk enters the spine, a BUFx24 in the middle of the spine midway between the half's two columns of tiles, as far from each of its four tile pins, and a BUFx12 3 um from each tile clock pin, so that every copy gets the edge alike.
-4. BUFx12 stages ahead of the register tree's root delay it until the tile pins lead their target by at least 10 ps at SS. The two branch roots then take, of six buffer sizes, the one that brings the lead beyond the tile's insertion delay nearest 15 ps.
+4. BUFx12 stages ahead of the register tree's root delay it until the tile pins lead their target by the aimed lead (``ENGINE_TILE_LEAD``, 10 ps at SS). The two branch roots then take, of six buffer sizes, the one that brings the lead nearest the aimed one.
 
-The lead is set early because, linked flat, tile registers run later against the spine at FF than at SS. Routing takes the tile branch first, on M5 and M6 only, with three times the usual spacing and every other net hidden, so that both halves get the same layers. The clock tree of the current build has four delay stages and BUFx12f roots. The table gives its arrivals at SS, first as the clock tree stage estimates them from placement (``4_cts.odb``), then on the routed wires with their extracted parasitics (``5_route.odb`` with ``5_route.spef``), both of commit 8bd2730.
+The target is the mean spine register arrival less the tile's insertion delay measured flat (``flow/engine/tile_insertion.tcl``: the tile's final netlist and parasitics, 209.3 ps at SS and 126.5 ps at FF). The Liberty view's insertion delay (224.2 ps at SS) carries the 5% late derate and the engine's clock edge, and aimed with it the copies came about 18 ps early. The lead is set early because routing moves the copies further ahead, and the ECO rounds can only delay them: each round balances the branch on its extracted wires by swapping its LVT buffers to the RVT cells of the same footprint (``flow/engine/branch_balance.tcl``), and keeps, for each half, the choice of root, half buffer and leaves whose worst copy is nearest the spine's mean at SS and FF. No wire changes. Each round also moves every ``eclk`` port register that takes the edge more than 40 ps after the port registers' mean one level up the tree, because sign-off holds each within 50 ps of that mean. Linked flat, tile registers run later against the spine at FF than at SS. Routing takes the tile branch first, on M5 and M6 only, with three times the usual spacing and every other net hidden, so that both halves get the same layers. The clock tree of the current build has four delay stages and BUFx12f roots. The table gives its arrivals at SS, first as the clock tree stage estimates them from placement (``4_cts.odb``), then on the routed wires with their extracted parasitics (``5_route.odb`` with ``5_route.spef``), both of commit 8bd2730.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +457,7 @@ The floorplan writes the sites to a bump table (``2_bumps.csv`` in the build fol
      - the site's net
      - six 1.6 um straps at a 3.0 um pitch under each pad, up to 24 um either side of its centre (a supply site's end 1 um inside its band), and one ``VDD_EV`` strap along each of the west and east edges
 
-After the route, the grid trim stage cuts the spine's M5 and M6 straps back to 0.5 um from every tile edge that faces the spine. The spine grid's last M6 strap stopped 0.13 um short of the north tiles' pin edge, and the router could not reach the tile pins beside it (188 spacing and end-of-line violations on M5 after the first route of the 350 x 250 um outline).
+The floorplan's grid stage cuts the spine's M5 and M6 straps back to 0.5 um from every tile edge that faces the spine (``flow/engine/grid_clear.tcl``). The spine grid's last M6 strap stopped 0.13 um short of the north tiles' pin edge, and the router could not reach the tile pins beside it (188 spacing and end-of-line violations on M5 after the first route of the 350 x 250 um outline).
 
 The two edge straps on M9 join the ``VDD_EV`` of the north and south tile rows, which would otherwise meet only through their bumps. They are part of the floorplan's grid, so the IR source points are written from the grid that is signed off. The drop is computed from source points on the M9 straps under each pad: on each of the six straps, at the pad's centre and 6 um either side. ``make engine-sources`` writes them into ``signoff/sle_engine.sources.toml`` from the floorplan's bump table and straps, and rewrites the bump table of the integration notes.
 

@@ -143,11 +143,13 @@ foreach net_name $slow_nets {
   incr index
 }
 # Port registers of eclk that take the edge late against the mean of all of
-# them move one level up the tree, onto the net that drives their leaf buffer.
-# Sign-off holds each within 50 ps of that mean; on the second ECO round of
-# the 350 x 250 um outline, one leaf buffer 62 um from its driver clocked
-# seven response FIFO registers and two crossbar registers 59 ps after it.
-# Their old and new clock nets are routed again.
+# them are listed. Sign-off holds each within 50 ps of that mean; on the
+# second ECO round of the 350 x 250 um outline, one leaf buffer 62 um from its
+# driver clocked seven response FIFO registers and two crossbar registers 59
+# ps after it. Moving such registers one level up the tree, onto the net that
+# drives their leaf buffer, was tried in a third round: their pins then hung
+# on that long net, the clock slew at SS reached 251 ps and setup and hold
+# failed (runs/engine/arrival_balance.rst), so the round only reports them.
 set port_skew_limit 40.0
 set moved_nets {}
 set eclk_regs {}
@@ -184,22 +186,11 @@ if {[dict size $port_regs] > 0} {
   dict for {cell pin} $port_regs {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival - $port_mean <= $port_skew_limit} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set leaf_net [$iterm getNet]
-    set leaf_driver [$leaf_net getFirstOutput]
-    if {$leaf_driver eq "NULL"} continue
-    set leaf_buffer [$leaf_driver getInst]
-    set parent [[$leaf_buffer findITerm A] getNet]
-    if {$parent eq "NULL"} continue
-    $iterm disconnect
-    $iterm connect $parent
-    dict set moved_nets [$leaf_net getName] $leaf_net
-    dict set moved_nets [$parent getName] $parent
     incr moved
-    puts [format "eco: port register %s: %.1f ps against the port mean %.1f at SS, clock moved from %s to %s" \
-      $cell $arrival $port_mean [$leaf_net getName] [$parent getName]]
+    puts [format "eco: port register %s: %.1f ps against the port mean %.1f at SS, on %s" \
+      $cell $arrival $port_mean [get_full_name [get_nets -of_objects $pin]]]
   }
-  puts "eco: [dict size $port_regs] eclk port registers, $moved moved up the tree"
+  puts "eco: [dict size $port_regs] eclk port registers, $moved more than $port_skew_limit ps late"
 }
 
 # Input ports whose own net is over the slew limit get a buffer at the port.
