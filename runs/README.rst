@@ -214,5 +214,32 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 0
      - 60,450 um2 (with tiles)
      - ``engine/outline_rebuild.rst``
+   * - engine, second ECO round of 36941c8 on the 350 x 250 um outline, final, sign-off run
+     - sign-off, SIGNOFF FAIL, 26 items pass (clocks port_skew, crossings, levels)
+     - +9.7 ps
+     - 0
+     - +9.0 ps
+     - 0
+     - 0
+     - 60,469 um2 (with tiles)
+     - ``engine/arrival_balance.rst``
+   * - engine, trial third ECO round (branch balance, port registers moved)
+     - final; sign-off stopped; clock arrival PASS
+     - -13.6 ps
+     - -44.3 ps
+     - -11.5 ps
+     - 0
+     - 0
+     - 60,472 um2 (with tiles)
+     - ``engine/arrival_balance.rst``
+   * - engine, rebuild from the floorplan with the present flow
+     - detailed route, unfinished at landing
+     - not read
+     - not read
+     - not read
+     - not read
+     - 2,043 after three passes
+     - not read
+     - ``engine/arrival_balance.rst``
 
-``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the repeat of its fourth whole run).
+``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the repeat of its fourth whole run, on the previous outline).

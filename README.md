@@ -6,7 +6,7 @@ kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emul
 
 The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engine's picture and its static IR maps (drawn by `scripts/ir_map.py` from sign-off's voltage tables) are of the fourth whole run's layout. The IR maps are in [runs/engine/sle_engine_ir_VDD.png](runs/engine/sle_engine_ir_VDD.png), [runs/engine/sle_engine_ir_VDD_EV.png](runs/engine/sle_engine_ir_VDD_EV.png) and [runs/engine/sle_engine_ir_VSS.png](runs/engine/sle_engine_ir_VSS.png).
 
-**Status: neither the new engine layout nor the whole design is signed off.** The evaluator tile gives SIGNOFF PASS (27 checks, the outline goal included) on its rebuild from an empty folder with the derated views of commit b04b7c0. The engine was changed after RTL freeze for the review's reset findings (DR-25, DR-28 to DR-30: the AHB outputs come from `fclk` registers, the host path is in the fabric reset's domain on both clocks, `stim_ready` and `resp_valid` are forced idle by the synchronized engine reset), and its outline became 350 x 250 um on one 50 um bump lattice (DR-26, DR-31). Its bench passes (16 of 16 items, coverage and mutants in CI). The engine was rebuilt on the new outline up to the first ECO round ([record](runs/engine/outline_rebuild.rst)): detailed routing stalled on 188 violations where the spine grid met the north tiles' pin edge, which the new grid trim stage removed (first ECO round: 0 DRC, setup -7.0 ps at SS, hold -9.1 ps at FF before the second round). The clock arrival check fails on that route, because the tiles lead the spine by 27 to 48 ps at SS (pending row `clock_arrival`). No sign-off run exists for the new layout, so the figures below that name the fourth whole run are of the previous layout (commit 86c1a81, old outline, old reset logic). The picture and the engine IR maps are of that layout too.
+**Status: the engine on its new outline is not signed off; the tile is.** The evaluator tile gives SIGNOFF PASS (27 checks, the outline goal included) on its rebuild from an empty folder with the derated views of commit b04b7c0. The engine was changed after RTL freeze for the review's reset findings (DR-25, DR-28 to DR-30) and its outline became 350 x 250 um on one 50 um bump lattice (DR-26, DR-31); its bench passes (16 of 16 items, coverage and mutants in CI). On that outline, the second ECO round of the previous rebuild reached its final layout (0 DRC, flow setup +9.7 ps at SS, hold +9.0 ps at FF), and its sign-off run gave SIGNOFF FAIL with 26 items passed ([record](runs/engine/arrival_balance.rst)): `clocks` failed on `port_skew` of `eclk` (59.1 ps against 50, 13 of 448 port registers late behind one leaf buffer; pending row `port_skew`), `crossings` on a register name that synthesis now gives one Gray pointer bit (listed since), and `levels` only because that run was made in a separate checkout without the tile's sign-off folder. The tile clock arrival is fixed in the flow: the clock-tree stage aims with the tile's flat insertion delay, and each ECO round balances the tile branch by threshold swaps; on a trial third ECO round every copy came within 5.6 ps of the spine at SS and 4.5 ps at FF, but that round also moved the late port registers, which failed timing, and the move was dropped (pending row `clock_arrival` until a layout of the present flow shows it). The grid clearance at the tile edges is now part of the floorplan's grid. A rebuild from the floorplan with the present flow was in detailed routing when this landing was made; its ECO rounds, sign-off and own checks have not run. The picture and engine IR maps below are of the previous outline's fourth whole run (commit 86c1a81).
 
 ## Targets
 
@@ -14,7 +14,7 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engi
 |---|---|---|---|
 | Evaluations per cycle | at least 32 | 32.0 | bench `+test=workload` under `signoff` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, outline goal 6,258.4 um2 | `signoff run signoff/sle_tile.toml` on commit b04b7c0, after a rebuild from an empty folder, [record](runs/tile/views_against_flat.rst) |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN on the repeat of the fourth whole run: 28 checks pass; `slack` is open, on the planned `frst_n` path only, with its pending row | fourth whole run and its repeat, ECO of 86c1a81, [record](runs/engine/signoff_fourth.rst) |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL on the second ECO round of the 350 x 250 um outline: 26 items pass; `clocks` (`port_skew` 59.1 ps against 50), `crossings` (one unlisted register name, listed since) and `levels` (separate checkout) fail. The previous outline's fourth whole run was SIGNOFF OPEN on the planned `frst_n` path only | flow of 0cadc43, [record](runs/engine/arrival_balance.rst); previous outline: [record](runs/engine/signoff_fourth.rst) |
 | Tile setup at SS and hold at FF | no violation | +22.1 ps and +4.9 ps, both modes | tile sign-off run |
 | Engine setup and hold, every mode | no violation | every path passes at SS, TT and FF in func, evoff and shift (worst hold +8.7 ps) but the raw `frst_n` to `ahb_hreadyout` output path, -259.4 ps at SS (open); the second ECO round's own figures on fresh extraction +8.1 ps setup at SS and +3.8 ps hold at FF | fourth whole run |
 | Tile cells | about 26,000 (limit 52,000) | 22,497 synthesized, 20,752 placed | tile sign-off run |
@@ -28,18 +28,20 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engi
 | Four-state run with isolation on | no unknown top flop or output | passes on the RTL, with the `erst_n` sweep (360 runs) | `tests/four_state/run.sh` on commit ebac4c8's RTL |
 | Scan shift through every chain | every chain shifts, `rail_req` high, no SRAM enable | tile: 2 chains of 1,146 flops pass; engine: 22 chains pass on the fourth run's final netlist | `tests/scan_shift/run.sh` |
 | Flat timing across tile pins, every mode, SS and FF | no violation | passes: setup +190.9 ps at SS, hold +16.9 ps at FF (it missed by 9.7 ps on the second run) | `tests/flat_timing/run.sh` on the fourth run's layout with sign-off's parasitics, [record](runs/engine/signoff_fourth.rst) |
-| Tile against spine register arrival | mean within 30 ps for every copy | passes: -7.0 to -11.4 ps at SS and +6.6 to +9.8 ps at FF for six copies; u_tile3 and u_tile7 -27.1 and -29.9 ps at SS, -7.2 and -9.8 ps at FF | `tests/clock_arrival/run.sh` on the fourth run's layout with sign-off's parasitics |
+| Tile against spine register arrival | mean within 30 ps for every copy | new outline, second ECO round: FAIL, west copies -46.0 to -48.7 ps and east -27.6 to -32.5 ps at SS; after the branch balance of a trial third round: PASS, -5.6 to +2.8 ps at SS and -4.5 to +3.3 ps at FF (that layout fails timing for another change) | `tests/clock_arrival/run.sh` with the flow's extraction, [record](runs/engine/arrival_balance.rst) |
 | Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | pass at both levels (engine 30 and 20, tile 28 and 19) | [record](runs/verification.rst) |
 
 `NODES` is 160, the top of its accepted range, because 128 entries gave 17,674 tile cells against the plan's 26,000. No logic was added to reach the planned size.
 
 ## Open items
 
-- The engine on the new outline has no sign-off run. Its clock arrival fails at SS: the clock-tree stage aims the tile clock pins using the tile insertion delay of the derated view (224.2 ps), about 18 ps more than flat timing gives, and the west half leads the east by 16 to 20 ps for a reason upstream of the branch that is not traced ([record](runs/engine/outline_rebuild.rst)). The clock-tree stage and everything after it must run again once both are fixed.
-- The grid trim is a stage on the routed database. It belongs in `pdn.tcl`, which reruns the engine from its floorplan.
-- `make signoff` from a clean checkout has not been run in one go. The tile was rebuilt from an empty folder; the engine from synthesis in its existing folder.
-- Each ECO round still routes over the whole die: the installed `detailed_route` has no per-net option and its first pass visits every tile of the die, and each `DRT-1231` retry repeats that pass (6,006 s for the first round on the new outline, four attempts).
-- Tile views: hold into the tiles reads 3 to 46 ps worse than flat timing at FF (safe), setup into the tiles up to 83 ps better at SS, and output hold 5.4 to 23.6 ps better at FF; flat timing covers these. The views' clock edges (21, 16 and 13 ps) come from the fourth run's layout and need checking on the new one. Engine views against flat (on the old layout, `tests/engine_abstract`): output hold up to 13.9 ps optimistic at SS, and the single `func` model misreads `scan_out` in `evoff` and `shift`; the script ends in FAIL.
+- The engine on the new outline is not signed off. `port_skew` of `eclk` fails by 9.1 ps: the register tree's late leaf (`clknet_leaf_16_eclk_regs`, its buffer 62 um from its driver) clocks seven response FIFO registers about 60 ps after the port registers' mean. Moving them one level up the tree was tried and failed (clock slew 251 ps); no fix yet. The tile clock arrival fix is in the flow but not yet shown on a layout of the present flow.
+- The rebuild with the present flow stopped in detailed routing at this landing; `make engine` resumes it from the stage whose inputs changed.
+- ECO rounds on a database that earlier ECO rounds routed stop the resizer with `RSZ-0074` (no global route tree for a net) on a few nets, the same nets at every try; the round repeats the repair up to five times and goes on, and what is left is judged by its summary and sign-off. Routing the net anew did not clear it.
+- `make signoff` from a clean checkout has not been run in one go. The tile was rebuilt from an empty folder; the engine from its floorplan in its existing folder.
+- Each ECO round still routes over the whole die: the installed `detailed_route` has no per-net option and its first pass visits every tile of the die (about an hour for 80 nets in the trial third round, on 6 threads).
+- Tile views: hold into the tiles reads 3 to 46 ps worse than flat timing at FF (safe), setup into the tiles up to 83 ps better at SS, and output hold 5.4 to 23.6 ps better at FF; flat timing covers these. The views' clock edges (21, 16 and 13 ps) match the new layout's leaf buffers at SS (19.5 to 20.4 ps); FF was not measured. Engine views against flat (on the old layout, `tests/engine_abstract`): output hold up to 13.9 ps optimistic at SS, and the single `func` model misreads `scan_out` in `evoff` and `shift`; the script ends in FAIL.
+- Static IR of the new grid is not measured: the only sign-off run on it lacked the tiles' own power (VDD 1.66%, VSS 1.30% without the tiles).
 - The raw `frst_n` reaches the address-phase valid flag's capture enable; it is a crossing of scheme `other`, argued and exercised by bench `fabric_release`, but zero-delay simulation never shows metastability.
 - Engine mutant `sle_sequencer.sv:436 outstanding_dropped[0]` stuck at 1 survives: it keeps at most one response credit short, and seven credits already cover the six-cycle issue loop, so the ports show no difference (model search and simulation, not a proof). The bars pass.
 - The bench workload meets the peak workload's two conditions exactly but is the quietest such graph; a busier graph raised tile power by 22% in a trial ([record](runs/power.rst)). The SRAMs are counted at 4.42 mW each by the kit's view plus the limits' macro power, against the plan's 1.6 mW.
@@ -61,7 +63,7 @@ You need the machine image's tools: the `signoff` command (the project's sign-of
 | `make signoff` | every level from a clean build, then `signoff run` on each and the project's own checks |
 | `make own-checks` | four-state runs, scan shift, flat timing, threshold mix, floorplan targets |
 
-Each flow stage reruns only when the content of its inputs, its settings or its command line changed. The runs repeat exactly at a fixed thread count, so keep `THREADS` at 8 (the tile, synthesis and CI) and `ENGINE_THREADS` at 14 (the engine's layout stages).
+Each flow stage reruns only when the content of its inputs, its settings or its command line changed. The runs repeat exactly at a fixed thread count, so keep `THREADS` at 8 (the tile, synthesis and CI) and `ENGINE_THREADS` at 8 (the engine's layout stages).
 
 ## Repository
 
