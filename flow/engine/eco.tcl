@@ -142,6 +142,98 @@ foreach net_name $slow_nets {
   eco_split_clock_net $net_name $index
   incr index
 }
+# Clock nets that feed leaf buffers far across the spine get a copy of their
+# driver for the far ones. On the second ECO round of the 350 x 250 um
+# outline, clkbuf_2_1_0_eclk_regs stood at x = 101.5 um and drove 16 leaf
+# buffers from x = 100 to 168 um: the far ones took the edge at up to 176 ps
+# of slew and 40 ps after the near ones, and their registers, port registers
+# among them, came up to 60 ps after the port registers' mean (sign-off's
+# port_skew). The copy is driven from the driver's own input net and stands
+# at the far loads' centroid, so the far leaves keep the same number of
+# stages and lose the long loaded wire. The old net is routed again.
+proc eco_clone_trunk_driver {net index} {
+  global block round moved_nets
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return
+  }
+  set driver_inst [$driver getInst]
+  set input [[$driver_inst findITerm A] getNet]
+  if {$input eq "NULL"} {
+    return
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set loads {}
+  set far_limit 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    lappend loads [list $iterm $x $y $distance]
+    set far_limit [expr {max($far_limit, $distance / 2.0)}]
+  }
+  set far {}
+  set sx 0.0
+  set sy 0.0
+  foreach load $loads {
+    lassign $load iterm x y distance
+    if {$distance > $far_limit} {
+      lappend far $iterm
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  if {[llength $far] < 2 || [llength $far] == [llength $loads]} {
+    return
+  }
+  set clone [odb::dbInst_create $block [$driver_inst getMaster] ${round}_clkcopy_$index]
+  set copy_net [odb::dbNet_create $block ${round}_clkcopy_net_$index]
+  $copy_net setSigType CLOCK
+  [$clone findITerm A] connect $input
+  [$clone findITerm Y] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  set cx [expr {int($sx / [llength $far])}]
+  set cy [expr {int($sy / [llength $far])}]
+  $clone setLocation $cx $cy
+  $clone setPlacementStatus PLACED
+  dict set moved_nets [$net getName] $net
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "eco: clock net %s: %d of %d leaf buffers behind a copy of %s at %.2f %.2f um" \
+    [$net getName] [llength $far] [llength $loads] [$driver_inst getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+}
+set trunk_slew_limit 100.0
+set moved_nets {}
+set trunks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [string match tile_eclk_* [$net getName]]} continue
+  set worst 0.0
+  set buffers_only 1
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr count
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffers_only 0
+      break
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$buffers_only && $count > 2 && $worst > $trunk_slew_limit} {
+    lappend trunks $net
+  }
+}
+set index 0
+foreach net $trunks {
+  eco_clone_trunk_driver $net $index
+  incr index
+}
+
 # Port registers of eclk that take the edge late against the mean of all of
 # them are listed. Sign-off holds each within 50 ps of that mean; on the
 # second ECO round of the 350 x 250 um outline, one leaf buffer 62 um from its
@@ -151,7 +243,6 @@ foreach net_name $slow_nets {
 # on that long net, the clock slew at SS reached 251 ps and setup and hold
 # failed (runs/engine/arrival_balance.rst), so the round only reports them.
 set port_skew_limit 40.0
-set moved_nets {}
 set eclk_regs {}
 foreach pin [all_registers -clock eclk -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
