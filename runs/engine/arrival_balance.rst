@@ -173,6 +173,23 @@ This is the flow's extraction, not sign-off's, and the layout fails timing
 for the reason above, so the pending row ``clock_arrival`` stays until a
 layout built by the present flow passes sign-off and this check.
 
+The register tree behind port skew
+----------------------------------
+
+On the second round's layout (``5_eco2.odb`` with its extraction), the
+leaves of ``clkbuf_2_1_0_eclk_regs`` show the cause. The tree runs from
+``clkbuf_0_eclk_regs`` at x = 168.4 um west to ``clkbuf_1_0_0_eclk_regs`` at
+x = 133.3 um and on to ``clkbuf_2_1_0_eclk_regs`` at x = 101.5 um, which
+then drives 16 leaf buffers from x = 100 to 168 um. Its near leaves take the
+edge at 480 to 494 ps with 86 to 117 ps of slew, its far leaves at 513 to
+519 ps with 154 to 177 ps of slew (SS, derated), and their registers at up
+to 582 ps. Each ECO round now gives every clock net that feeds only buffers,
+with over 100 ps of slew at one of them, a copy of its driver, driven from
+the driver's input net and placed at the centroid of the loads farther than
+half the farthest (commit 1ef9a80). On this layout the rule copies the
+drivers of ``clknet_2_1_0``, ``2_2_0`` and ``2_3_0`` (13, 11 and 10 of 16,
+14 and 14 leaf buffers). It has not yet run in a routed round.
+
 Double-width branch wires, tried and dropped
 --------------------------------------------
 

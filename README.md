@@ -35,7 +35,7 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engi
 
 ## Open items
 
-- The engine on the new outline is not signed off. `port_skew` of `eclk` fails by 9.1 ps: the register tree's late leaf (`clknet_leaf_16_eclk_regs`, its buffer 62 um from its driver) clocks seven response FIFO registers about 60 ps after the port registers' mean. Moving them one level up the tree was tried and failed (clock slew 251 ps); no fix yet. The tile clock arrival fix is in the flow but not yet shown on a layout of the present flow.
+- The engine on the new outline is not signed off. `port_skew` of `eclk` fails by 9.1 ps: the register tree's late leaf (`clknet_leaf_16_eclk_regs`, its buffer 62 um from its driver) clocks seven response FIFO registers about 60 ps after the port registers' mean. Moving them one level up the tree was tried and failed (clock slew 251 ps). The cause is the tree's shape: `clkbuf_2_1_0_eclk_regs` stands at x = 101.5 um and drives leaf buffers out to x = 168 um at up to 176 ps of slew. Each ECO round now gives such a net a copy of its driver at its far leaves (commit 1ef9a80); no layout has been built with it yet. The tile clock arrival fix is in the flow but not yet shown on a layout of the present flow.
 - The rebuild with the present flow stopped in detailed routing at this landing; `make engine` resumes it from the stage whose inputs changed.
 - ECO rounds on a database that earlier ECO rounds routed stop the resizer with `RSZ-0074` (no global route tree for a net) on a few nets, the same nets at every try; the round repeats the repair up to five times and goes on, and what is left is judged by its summary and sign-off. Routing the net anew did not clear it.
 - `make signoff` from a clean checkout has not been run in one go. The tile was rebuilt from an empty folder; the engine from its floorplan in its existing folder.
