@@ -232,14 +232,14 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 0
      - 60,472 um2 (with tiles)
      - ``engine/arrival_balance.rst``
-   * - engine, rebuild from the floorplan with the present flow
-     - detailed route, unfinished at landing
-     - not read
-     - not read
-     - not read
-     - not read
-     - 2,043 after three passes
-     - not read
+   * - engine, rebuild from the floorplan with the present flow (route of 9b1f9eb)
+     - detailed route; ECO rounds running at landing
+     - -5.7 ps (estimate)
+     - -6.4 ps
+     - -4.1 ps
+     - 0
+     - 0
+     - 60,428 um2 (with tiles)
      - ``engine/arrival_balance.rst``
 
 ``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the repeat of its fourth whole run, on the previous outline).

@@ -219,9 +219,15 @@ as before and chose BUFx16f roots::
    == cts: final registers at 554.3 ps, tile pins at 322.2 ps, target 334.6 ps
    == cts wns_SS_ps=10.1 hold_SS_ps=12.6 wns_FF_ps=229.4 hold_FF_ps=7.5 tns_ps=0.0 cells=35080 area_um2=60334.5 util_pct=69.2
 
-Detailed routing was still running when the work stopped (violations
-18,557, 3,318 and 2,043 after its first three passes). Its ECO rounds, final
-stage and sign-off have not run.
+Detailed routing ended with no violation (18,557, 3,318 and 2,043 after its
+first three passes, 0 at the end) in 6,039 s for the whole stage; the spine
+grid no longer blocks the north tiles' pins. On the flow's estimate::
+
+   == route wns_SS_ps=-5.7 hold_SS_ps=2.7 wns_FF_ps=201.4 hold_FF_ps=-4.1 tns_ps=-6.4 cells=124331 area_um2=60427.7 util_pct=69.3 overflow=0 drc=0
+
+The first ECO round (branch balance and driver copies) had started at this
+landing; its results, the second round, the final stage and sign-off are
+not in this record.
 
 What was not run
 ----------------

@@ -6,7 +6,7 @@ kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emul
 
 The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engine's picture and its static IR maps (drawn by `scripts/ir_map.py` from sign-off's voltage tables) are of the fourth whole run's layout. The IR maps are in [runs/engine/sle_engine_ir_VDD.png](runs/engine/sle_engine_ir_VDD.png), [runs/engine/sle_engine_ir_VDD_EV.png](runs/engine/sle_engine_ir_VDD_EV.png) and [runs/engine/sle_engine_ir_VSS.png](runs/engine/sle_engine_ir_VSS.png).
 
-**Status: the engine on its new outline is not signed off; the tile is.** The evaluator tile gives SIGNOFF PASS (27 checks, the outline goal included) on its rebuild from an empty folder with the derated views of commit b04b7c0. The engine was changed after RTL freeze for the review's reset findings (DR-25, DR-28 to DR-30) and its outline became 350 x 250 um on one 50 um bump lattice (DR-26, DR-31); its bench passes (16 of 16 items, coverage and mutants in CI). On that outline, the second ECO round of the previous rebuild reached its final layout (0 DRC, flow setup +9.7 ps at SS, hold +9.0 ps at FF), and its sign-off run gave SIGNOFF FAIL with 26 items passed ([record](runs/engine/arrival_balance.rst)): `clocks` failed on `port_skew` of `eclk` (59.1 ps against 50, 13 of 448 port registers late behind one leaf buffer; pending row `port_skew`), `crossings` on a register name that synthesis now gives one Gray pointer bit (listed since), and `levels` only because that run was made in a separate checkout without the tile's sign-off folder. The tile clock arrival is fixed in the flow: the clock-tree stage aims with the tile's flat insertion delay, and each ECO round balances the tile branch by threshold swaps; on a trial third ECO round every copy came within 5.6 ps of the spine at SS and 4.5 ps at FF, but that round also moved the late port registers, which failed timing, and the move was dropped (pending row `clock_arrival` until a layout of the present flow shows it). The grid clearance at the tile edges is now part of the floorplan's grid. A rebuild from the floorplan with the present flow was in detailed routing when this landing was made; its ECO rounds, sign-off and own checks have not run. The picture and engine IR maps below are of the previous outline's fourth whole run (commit 86c1a81).
+**Status: the engine on its new outline is not signed off; the tile is.** The evaluator tile gives SIGNOFF PASS (27 checks, the outline goal included) on its rebuild from an empty folder with the derated views of commit b04b7c0. The engine was changed after RTL freeze for the review's reset findings (DR-25, DR-28 to DR-30) and its outline became 350 x 250 um on one 50 um bump lattice (DR-26, DR-31); its bench passes (16 of 16 items, coverage and mutants in CI). On that outline, the second ECO round of the previous rebuild reached its final layout (0 DRC, flow setup +9.7 ps at SS, hold +9.0 ps at FF), and its sign-off run gave SIGNOFF FAIL with 26 items passed ([record](runs/engine/arrival_balance.rst)): `clocks` failed on `port_skew` of `eclk` (59.1 ps against 50, 13 of 448 port registers late behind one leaf buffer; pending row `port_skew`), `crossings` on a register name that synthesis now gives one Gray pointer bit (listed since), and `levels` only because that run was made in a separate checkout without the tile's sign-off folder. The tile clock arrival is fixed in the flow: the clock-tree stage aims with the tile's flat insertion delay, and each ECO round balances the tile branch by threshold swaps; on a trial third ECO round every copy came within 5.6 ps of the spine at SS and 4.5 ps at FF, but that round also moved the late port registers, which failed timing, and the move was dropped (pending row `clock_arrival` until a layout of the present flow shows it). The grid clearance at the tile edges is now part of the floorplan's grid. A rebuild from the floorplan with the present flow routed with no violation (the grid clearance holds) and was in its first ECO round when this landing was made; its ECO rounds, sign-off and own checks have not completed. The picture and engine IR maps below are of the previous outline's fourth whole run (commit 86c1a81).
 
 ## Targets
 
@@ -36,7 +36,7 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engi
 ## Open items
 
 - The engine on the new outline is not signed off. `port_skew` of `eclk` fails by 9.1 ps: the register tree's late leaf (`clknet_leaf_16_eclk_regs`, its buffer 62 um from its driver) clocks seven response FIFO registers about 60 ps after the port registers' mean. Moving them one level up the tree was tried and failed (clock slew 251 ps). The cause is the tree's shape: `clkbuf_2_1_0_eclk_regs` stands at x = 101.5 um and drives leaf buffers out to x = 168 um at up to 176 ps of slew. Each ECO round now gives such a net a copy of its driver at its far leaves (commit 1ef9a80); no layout has been built with it yet. The tile clock arrival fix is in the flow but not yet shown on a layout of the present flow.
-- The rebuild with the present flow stopped in detailed routing at this landing; `make engine` resumes it from the stage whose inputs changed.
+- The rebuild with the present flow was in its first ECO round at this landing; `make engine` resumes it from the stage whose inputs changed.
 - ECO rounds on a database that earlier ECO rounds routed stop the resizer with `RSZ-0074` (no global route tree for a net) on a few nets, the same nets at every try; the round repeats the repair up to five times and goes on, and what is left is judged by its summary and sign-off. Routing the net anew did not clear it.
 - `make signoff` from a clean checkout has not been run in one go. The tile was rebuilt from an empty folder; the engine from its floorplan in its existing folder.
 - Each ECO round still routes over the whole die: the installed `detailed_route` has no per-net option and its first pass visits every tile of the die (about an hour for 80 nets in the trial third round, on 6 threads).
