@@ -18,14 +18,17 @@ ci:
 bench:
 	signoff run signoff/sle_engine.toml --only lock,design,bench --out build/signoff-bench
 
-# Sign off every level from a clean build
-signoff: signoff-tile signoff-engine own-checks
+# Sign off every level from a clean build, then run the project's own checks.
+# With make -j2 the tile's sign-off runs on 3 cores beside the engine's layout
+# stages on 12.
+signoff: signoff-tile signoff-engine
+	$(MAKE) --no-print-directory own-checks
 
 signoff-tile: tile
-	signoff run signoff/sle_tile.toml
+	signoff run signoff/sle_tile.toml -j 3
 
 signoff-engine: engine signoff-tile
-	signoff run signoff/sle_engine.toml
+	signoff run signoff/sle_engine.toml -j 12
 
 own-checks:
 	scripts/own_checks.sh

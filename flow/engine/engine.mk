@@ -33,8 +33,9 @@ ENGINE_ALL_RTL = $(if $(wildcard $(ENGINE_DESIGN)),$(shell python3 -c 'import js
 ENGINE_RTL_FILES ?= $(filter-out $(filter-out rtl/sle_pkg.sv rtl/sle_clock_gate.sv,$(TILE_RTL_FILES)),$(ENGINE_ALL_RTL))
 
 ENGINE_RUN = flow/common/run_stage.sh -d $(ENGINE_BUILD)
-# The layout stages run on 8 of the 15 cores, pinned so that they repeat exactly
-ENGINE_THREADS ?= 8
+# The layout stages run on 12 of the 15 cores, pinned so that they repeat exactly;
+# the tile's sign-off and the own checks share the other three
+ENGINE_THREADS ?= 12
 ENGINE_OPENROAD = env ASAP7_USE_VT="$(ENGINE_VT)" openroad -exit -no_init -threads $(ENGINE_THREADS)
 ENGINE_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/engine/setup.tcl $(ENGINE_SDC)
 ENGINE_TILE_FILES = $(ENGINE_TILE_VIEWS)/sle_tile.lef $(ENGINE_TILE_VIEWS)/sle_tile_SS.lib $(ENGINE_TILE_VIEWS)/sle_tile_FF.lib
@@ -67,6 +68,9 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: engine engine-synth engine-floorplan engine-place engine-insertion engine-cts engine-route engine-eco engine-eco2 engine-final engine-views engine-early engine-sources engine-image
 
 engine: engine-final
+
+# The engine reads the tile's views, so the tile's stages come first
+engine-synth engine-insertion: tile-views
 
 engine-synth:
 	@$(ENGINE_RUN) -n synth \
