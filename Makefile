@@ -33,7 +33,7 @@ signoff-engine: engine signoff-tile
 own-checks:
 	scripts/own_checks.sh
 
-views: tile-views engine-views
+views: tile-views tile-views-sdc engine-views
 
 clean:
 	rm -rf build/*

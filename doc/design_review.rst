@@ -51,7 +51,7 @@ The plan was reviewed against the requirements, before design work and again aft
      - high
      - Synchronous resets behind closed clock gates never act, so after unpark the lane stages keep power-up values and the first pass writes them.
      - Every gate enable includes its flops' reset, and lane gates open while a group is in flight.
-     - gate-level runs from random starts, four-state run
+     - sign-off bench on the synthesized and final netlists from three random starts and from all ones; ``tests/four_state``
    * - DR-9
      - high
      - Park or rail loss right after convergence clamps the exports, and the response sends zeros that look like legal states.
@@ -61,27 +61,27 @@ The plan was reviewed against the requirements, before design work and again aft
      - medium
      - Engine reset while the tiles are on, then an immediate unpark: the stale ``rail_ack`` = 1 skips the handshake.
      - After a reset or a fault the sequencer waits in the parking state until ``rail_ack`` is low.
-     - bench ``power``: engine reset while on, unpark in the first cycle after
+     - bench ``resets``: engine reset while on, unpark in the first cycle after
    * - DR-11
      - high
      - ``erst_n`` alone for a few cycles resets one side of the command queue, so old entries are replayed or a read returns the wrong word with OKAY.
      - Replaced by the fix of DR-29: the queue and the read return are in the fabric reset's domain on both clocks, so an engine reset alone touches neither side. Minimum lengths in nanoseconds.
-     - bench ``resets``: each reset alone at 20 ns, in each phase of a transfer
+     - bench ``resets``: each reset alone at 20 ns, in each cycle of a graph read and write; bench ``engine_reset_bus``
    * - DR-12
      - medium
      - ``ahb_hreadyout`` unknown during ``frst_n``, and a transfer in the first cycle after reset gets OKAY and is dropped.
      - Replaced by the fixes of DR-25 and DR-28: ``ahb_hreadyout`` comes from ``fclk`` registers and is known from the third ``fclk`` edge of the reset. The first transfer after a reset waits and is carried out.
-     - bench ``resets``: a transfer in the first cycle after each reset
+     - bench ``resets``: a transfer in the first cycle after each reset; bench ``fabric_release``
    * - DR-13
      - high
      - The isolation register is unknown for several edges at power-up, so X from the tiles enters top flops.
      - The clamp enable ORs the raw ``erst_n``. The board drops ``rail_ack`` 10 ns before ``VDD_EV`` fails. A fault clears every register fed by a tile.
-     - four-state run with tile outputs X
+     - ``tests/four_state``: isolation run with tile outputs X, and the sweep of the ``erst_n`` assertion
    * - DR-14
      - medium
      - Scan shift toggles ``rail_req`` and the SRAM address, enable and write flops.
      - ``test_mode`` holds ``rail_req`` high, and the SRAM chip enables are off while ``scan_en`` is high.
-     - scan shift simulation
+     - ``tests/scan_shift``: ``rail_req`` high and no SRAM chip enable in every shift cycle
    * - DR-15
      - medium
      - START while parked returns zeros, ``PASS_WORDS`` = 0 never ends a pass, and registers change mid-step.
@@ -101,7 +101,7 @@ The plan was reviewed against the requirements, before design work and again aft
      - medium
      - A 1.0 ns bound on Gray pointer bits launched every 1 ns allows a torn pointer in ``fclk``.
      - 0.8 ns on the ``eclk``-launched pointer bits.
-     - SDC bound, signoff crossings
+     - SDC bound; signoff ``crossings``
    * - DR-19
      - low
      - ``scan_en`` is constant in every mode, so its network is never timed.
@@ -111,7 +111,7 @@ The plan was reviewed against the requirements, before design work and again aft
      - low
      - The platform marks ``SDF*`` and ``ICG*`` don't-use, so a stock flow has no scan flops or clock gates.
      - The flow overrides the list.
-     - CI floorplan and scan check
+     - ``scripts/check_floorplan.tcl`` in CI: every flop a scan flop, every chain complete
    * - DR-21
      - high
      - The SRAMs load the spine at 1.6 W/mm2, and one source point per bump reads about 2.7%, over the top's share.
@@ -191,17 +191,17 @@ The plan was reviewed against the requirements, before design work and again aft
      - low
      - ABORT near the stop decision or during the stimulus phase had no stated outcome.
      - ABORT taken before the stop decision wins. During stimulus it ends the step at once, and beats taken stay.
-     - bench ``power``: abort in each phase
+     - bench ``abort``: while idle, during passes, in the stimulus and in the response
    * - R-6
      - low
      - A read whose address phase came just after ``erst_n`` fell was promised to be held, but gets ERROR.
-     - The engine reset counts at the slave from its synchronized view, and a read waiting then gets ERROR.
-     - bench ``resets``
+     - Replaced by the fix of DR-29: the slave is in the fabric reset's domain only, and a read waiting during an engine reset is answered.
+     - bench ``resets``: engine reset in mid-step with a ``STATUS`` read pending; bench ``engine_reset_bus``
    * - R-7
      - low
      - A transfer during ``frst_n`` low completes with OKAY and is dropped, with no stated outcome.
-     - Stated: OKAY, no effect, reads return 0. The master shares ``frst_n``.
-     - bench ``resets``
+     - Replaced by the fixes of DR-25 and DR-28: the master shares ``frst_n`` and presents no transfer while it is low, the transfer in progress when it falls may end in any way, and a transfer sampled before the slave leaves reset waits and is carried out.
+     - bench ``resets``: fabric reset at each cycle of a read and a write; bench ``fabric_release``
    * - R-8
      - low
      - Per-bit synchronizers of a 2-bit ``POWER`` can show "on" for a cycle during parking.
@@ -211,7 +211,7 @@ The plan was reviewed against the requirements, before design work and again aft
      - low
      - The trace stages are scan flops, so ``trace_out`` carries scan data while ``scan_en`` is high.
      - The trace delay is promised while ``scan_en`` is low.
-     - bench ``basic``: trace delay
+     - every bench run checks ``trace_out`` against ``trace_in`` two ``fclk`` edges earlier
    * - R-10
      - low
      - Counted from the pass end, exchange phases 1 to 3 reach the destination in 6 to 8 cycles.
@@ -278,3 +278,36 @@ The plan was reviewed against the requirements, before design work and again aft
      - Edge pins are snapped to their layer's tracks and SRAMs to a 48 nm grid in y, which puts every SRAM pin on an M4 track.
      - engine detailed route
 
+
+Rows covered by layout runs
+---------------------------
+
+Rows whose cover is a layout or sign-off check hold only once a run of the present flow shows them. The 350 x 250 um outline has one such sign-off run so far, on the second ECO round of its first rebuild (run record: Engine: tile clock arrival, port skew and a third ECO round). The table gives what that run and the earlier ones showed, and what waits for the next whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Shown so far
+     - Open
+   * - DR-19, DR-23, DR-25, R-3
+     - Every timing item passed on the 350 x 250 um outline, the ``frst_n`` path of DR-25 included, hold at FF and the shift mode.
+     - The next whole run, on the present flow
+   * - F-1, F-2, F-5
+     - Route with no violation, and sign-off ``drc`` and ``lvs`` passed on the 350 x 250 um outline.
+     - The next whole run
+   * - DR-18, R-8
+     - ``crossings`` failed only on an unlisted register name of a Gray pointer bit, since added to the sign-off configuration.
+     - The next whole run
+   * - DR-21, DR-22, DR-24, DR-26, DR-31
+     - On the previous outline the fourth whole run (commit 86c1a81) gave VDD 0.80%, VDD_EV 0.38% and VSS 0.70% against 1.9%, on the bumps that DR-26 withdrew. The IR figures of the run on the 350 x 250 um outline left out the tiles' own power and are not used. ``scripts/check_floorplan.tcl`` runs in CI on the one-lattice bump table.
+     - ``ir`` on every rail, and the ``die_area_um2`` goal, in the next whole run
+   * - F-3
+     - ``tests/clock_arrival`` passed on the third ECO round of the 350 x 250 um outline, whose layout failed timing. ``tests/flat_timing`` has not run on this outline.
+     - Both checks on the next whole run (pending row ``clock_arrival``)
+   * - F-4
+     - The clock-tree stage of the rebuild from the floorplan ended within its 15 ps bar (tile pins at 322.2 ps against a target of 334.6 ps at SS).
+     - none
+   * - DR-14
+     - ``tests/scan_shift`` passed on the fourth whole run's final netlist (previous outline).
+     - The shift run on the next final netlist

@@ -6,7 +6,7 @@ The engine is delivered as one hardened block, ``sle_engine``, 350 um wide and 2
 Views
 -----
 
-``make views`` builds the views of both levels from their final layouts (``6_final.odb`` and ``6_final.spef``). Each engine view is a target of its own (``engine-views-SS``, ``-TT``, ``-FF``, ``-func``, ``-evoff``, ``-shift`` and ``-abstract``), and each runs in its own OpenROAD session. The tile's views are written by one session a corner.
+``make views`` builds the views of both levels from their final layouts (``6_final.odb`` and ``6_final.spef``) into ``build/tile/views`` and ``build/engine/views``. Set ``TILE_BUILD`` or ``ENGINE_BUILD`` to move a level's build folder, and its views with it. Each engine view is a target of its own (``engine-views-SS``, ``-TT``, ``-FF``, ``-func``, ``-evoff``, ``-shift`` and ``-abstract``), and each runs in its own OpenROAD session. The tile's views (``tile-views``) are written by one session a corner.
 
 .. list-table::
    :header-rows: 1
@@ -31,13 +31,17 @@ Views
      - ``build/tile/views/sle_tile.spef``
    * - SDC by mode
      - ``build/engine/views/sle_engine_func.sdc``, ``_evoff.sdc``, ``_shift.sdc``
-     - ``flow/tile/sle_tile.sdc``, ``flow/tile/sle_tile_shift.sdc``
+     - ``build/tile/views/sle_tile_func.sdc``, ``_shift.sdc``
    * - Bump check
      - ``build/engine/views/sle_engine_bumps.rpt``
      - none
    * - UPF
      - ``flow/upf/sle_engine.upf``
      - none
+
+Each level has one SPEF, which serves every corner. The PDK's extraction rules hold a single RC model, so the flow extracts once and the flow and sign-off read the same file at SS, TT and FF.
+
+The tile's constraints of ``func`` and ``shift`` are written back by OpenROAD from its final layout (``tile-views-sdc``, ``sle_tile_func.sdc`` and ``sle_tile_shift.sdc``), so that they read no other file. The tile has no ``evoff`` mode, because it is unpowered and clamped in that mode and only the engine's ``evoff`` constraints apply. The engine's SDC views are written the same way.
 
 The engine's GDS has the tile's layout merged in. Its SRAM cells are empty, because the kit gives ``fakeram7_128x64`` as an abstract only. The netlists leave out fillers, decaps and taps. The engine's netlist instantiates ``sle_tile`` and ``fakeram7_128x64``, so you need the tile's netlist and SPEF as well to time the engine flat.
 
@@ -51,6 +55,8 @@ Supplies
 --------
 
 The engine has three supply nets: ``VDD`` (0.7 V, always on), ``VDD_EV`` (0.7 V, switched by the board regulator) and ``VSS``. ``VDD`` feeds the spine, the SRAMs and the isolation clamps, and ``VDD_EV`` the eight tiles. All three are fed from bumps on one lattice of 50 um pitch in x and y, and each site carries one net. Supply and ``VSS`` sites alternate in both directions, because a site is a supply site where its column and row indices add to an even number. Supply sites over the tiles carry ``VDD_EV`` and those over the spine ``VDD``. You must connect a 16 um pad, centred on the site, at every site below. The engine has M9 of the site's own net, and no other, under each pad, and its LEF gives the same sites as its supply pins.
+
+The table below is written by ``make engine-sources`` from the bump table of the floorplan built from commit 8bd2730. The lattice is set in ``flow/engine/floorplan.tcl``, which has not changed since commit ebac4c8.
 
 .. bump table start
 
@@ -113,6 +119,8 @@ The first site (column 0, row 0) is centred at x = 25.0 um, y = 39.5 um from the
 
 .. bump table end
 
+The static drop limit of 3% a rail is spent inside the engine (0.625% in the tile and 2.375% in the top), measured from ideal sources on the M9 straps under each pad. Any drop ahead of the pads, in the package and the chip's bumps, is therefore outside the engine's budget, and you must hold every pad at 0.7 V. The engine's power and drop on this outline come from its next whole sign-off run and are not yet recorded. The tile alone takes 3.827 mW at TT on the peak workload (the tile's whole sign-off run on the sources of commit ebac4c8), so the eight tiles draw about 30.6 mW from ``VDD_EV``.
+
 The outline is a whole number of pitches, so engines keep the lattice when they abut east to west, or when they are set apart by whole pitches. Because the engine has an odd number of columns and rows, the sites on either side of a seam between two engines of the same orientation are of the same kind (two supply sites, or two ``VSS`` sites, 50 um apart). The pitch holds across the seam, but the alternation does not.
 
 Power states
@@ -158,7 +166,7 @@ An unpark runs as follows.
 
 1. An UNPARK write, taken only when parked, raises ``rail_req``.
 2. The regulator brings ``VDD_EV`` into regulation and then raises ``rail_ack``.
-3. Once ``rail_ack`` is through the synchronizer, the engine holds the tile reset for 16 ``eclk`` cycles, then turns isolation off. ``POWER`` reads 2, and a START can be taken.
+3. Once ``rail_ack`` is through the synchronizer, the engine counts 16 ``eclk`` cycles with the tile reset held, then releases the tile reset and turns isolation off at the same edge. ``POWER`` reads 2, and a START can be taken.
 
 A park runs as follows.
 
@@ -168,6 +176,22 @@ A park runs as follows.
 4. When the engine has seen ``rail_ack`` low, ``POWER`` reads 0.
 
 The regulator must keep the four-phase order: ``rail_ack`` rises only after ``rail_req`` has risen, and falls only after ``rail_req`` has fallen, unless the rail fails. It must raise ``rail_ack`` only once ``VDD_EV`` is in regulation, and it must drop ``rail_ack`` at least 10 ns before ``VDD_EV`` leaves regulation, on a park and on any failure alike. If ``rail_ack`` falls while the tiles are on, the engine treats it as a rail fault. It turns isolation on and asserts the tile reset at once, drops ``rail_req``, cancels the step with its remaining response beats, and sets ``FAULT`` and ``ABORTED``. The 10 ns cover the synchronizer and the isolation register, so that the clamps hold before the rail fails. After an engine reset, and after a fault, ``rail_req`` is low and the engine counts as parked only once it has seen ``rail_ack`` low. In test mode ``rail_req`` is held high and isolation is off, so scan test needs ``VDD_EV`` on.
+
+The engine sets no time limit on the regulator. ``POWER`` stays 1 until ``rail_ack`` rises and 3 until it falls. The engine answers each edge of ``rail_ack`` on the ``eclk`` edges below, counted from the first rising edge after the change. Each can come one edge later where the synchronizer's first stage goes metastable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rail_ack`` edge
+     - Engine response
+   * - rises during an unpark
+     - Tile reset released, isolation off and ``POWER`` at 2 from the 19th edge
+   * - falls during a park
+     - ``POWER`` at 0 from the 3rd edge
+   * - falls while the tiles are on (rail fault)
+     - Isolation on, tile reset asserted and ``rail_req`` low from the 3rd edge, so the clamps hold within about 4 ns of the fall
+
+The host sees a new ``POWER`` value a few ``fclk`` cycles after the engine, through a two-flip-flop synchronizer.
 
 Clocks and resets
 -----------------
@@ -219,6 +243,8 @@ Pins
 Every signal pin sits on the die edge, 0.4 um deep, on a routing track of its layer and clear of the power straps. The north and south pins sit at the mouths of the channels between tiles, because the tiles block M1 to M6 and the router counts M7 over a tile as full, so a pin over a tile would have no path into the spine. AHB-Lite, the rail handshake, clocks and resets take the south mouth of the centre channel (x from 169.4 to 180.6 um), with ``eclk`` on M7 in its middle, and the scan ports the south mouth of the west channel (x from 79.1 to 90.3 um). The stimulus and response ports take the north mouth of the centre channel. Each of these pins takes whichever of M3, M5 and M7 has the next free track, so a bus's bits alternate between the three layers. ``trace_in`` is on the west edge and ``trace_out`` on the east edge at the same heights, centred on the spine, with even bits on M4 and odd bits on M6.
 
 The table gives each port's centre along its edge (x on the north and south edges, y on the west and east edges), from the engine's lower left corner.
+
+The table is written by ``scripts/pin_table.tcl`` from ``2_floorplan.odb`` of the floorplan built from commit 8bd2730. ``flow/engine/pins.tcl`` and ``flow/engine/floorplan.tcl`` have not changed since commit ebac4c8, and the grid clearance added to ``pdn.tcl`` since then cuts supply straps only, so no signal pin has moved.
 
 .. pin table start
 
@@ -491,7 +517,7 @@ The engine has 22 scan chains, each inside one clock domain and one power domain
      - the spine
      - 521 and 524
 
-The lengths are those of the current placement, from the scan chain report that each level's placement writes (``reports/scan_chains.txt``, commit 8bd2730).
+The lengths are from the scan chain report that each level's placement writes (``reports/scan_chains.txt``). The engine's chains are those of the placement built from commit 8bd2730, whose synthesis, scan and placement scripts are those of the current flow. The tile's placement built from commit bc127e5 gives the same two chains of 1,146.
 
 What the chip provides
 ----------------------
@@ -502,9 +528,9 @@ Around each engine the chip must provide:
 * ``erst_n`` and ``frst_n``, each low for at least 20 ns with its clocks running, both together at power-up
 * an AHB-Lite master on ``fclk`` that shares ``frst_n``, a stimulus source and a response sink on ``eclk``, and the neighbour's trace bus on ``fclk``
 * a regulator for the engine's own ``VDD_EV`` that keeps the handshake above, with ``rail_ack`` dropped at least 10 ns before the rail leaves regulation
-* ``VDD`` at 0.7 V, always on, and a 16 um pad on each of the 35 bump sites, on the lattice whose origin is given above
+* ``VDD`` at 0.7 V, always on, and a 16 um pad on each of the 35 bump sites, on the lattice whose origin is given above, held at 0.7 V at every pad because the engine's 3% starts there
 * no wire or via of its own over the engine, whose layout uses M1 to M9 across its whole outline, and no pad but those on its sites
 * room outside the outline to reach the north and south pins at the channel mouths
-* the tester's connections to the 22 chain ends, ``scan_en`` and ``test_mode``
+* the tester's connections to the 22 chain ends, ``scan_en`` and ``test_mode``, with ``scan_en`` and ``test_mode`` held low in functional use and both resets held high during shift
 
 Engines can abut only east to west, in the same orientation. There the trace pins of the two engines meet at the same height and layer, so the chip's netlist must join ``trace_out[i]`` of the west engine to ``trace_in[i]`` of the east engine, which the abutting pins then connect. The M8 straps run to the west and east edges too, so abutting engines join their ``VDD``, ``VSS`` and ``VDD_EV`` straps at the seam. Engines whose ``VDD_EV`` rails are switched apart, each by its own regulator, must therefore be set one or more 50 um pitches apart instead. The north and south pins face each other at the same x on the same layers (``fclk`` and ``stim_valid`` are both on M7 at x = 169.872 um), so engines must never abut north to south. Leave a routing channel between rows of engines whose height is a whole number of 50 um pitches, so that the bump lattice holds.

@@ -354,7 +354,7 @@ Isolation clamps every tile output low. Its enable is the sequencer's isolation 
 Resets
 ------
 
-The engine has two reset pins, one for each side of the engine. The fabric reset ``frst_n`` belongs to the host: it clears the AHB-Lite slave and the whole host path to the graph store, which is the slave, the command queue, the read return and the read-modify-write stages beside the SRAMs, on both clocks. The engine reset ``erst_n`` clears the sequencer, the step and control registers, the crossbar, the pass reads of the graph store and the stimulus and response ports, and through the park state the tiles. Neither reset clears the graph store contents or the trace bus. Both pins are asynchronous and active low. Each is synchronized by two flip-flops into every clock that it resets (``frst_n`` into ``fclk`` and ``eclk``, ``erst_n`` into ``eclk`` only), and every flip-flop behind it has a synchronous reset, so both clocks must run while either reset is low. No reset pin reaches an output port.
+The engine has two reset pins, one for each side of the engine. The fabric reset ``frst_n`` belongs to the host: it clears the AHB-Lite slave and the whole host path to the graph store, which is the slave, the command queue, the read return and the read-modify-write stages beside the SRAMs, on both clocks. The engine reset ``erst_n`` clears the sequencer, the step and control registers, the crossbar, the pass reads of the graph store and the stimulus and response ports, and through the park state the tiles. Neither reset clears the graph store contents or the trace bus. Both pins are asynchronous and active low. Each is synchronized by two flip-flops into every clock that it resets (``frst_n`` into ``fclk`` and ``eclk``, ``erst_n`` into ``eclk`` only), and every flip-flop behind it has a synchronous reset, so the clocks that a reset reaches must run while it is low. No reset pin reaches a functional output port. The raw ``erst_n`` reaches ``scan_out[15:0]`` only, through the isolation clamps.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +395,24 @@ What each reset does at the ports
      - Low from E4 (high in test mode)
      - No change
    * - ``trace_out``
+     - No change
+     - No change
+   * - ``scan_out[15:0]``
+     - Low at once, from the raw pin (``test_mode`` low), and held low by the isolation register after the rise until the next unpark
+     - No change
+   * - ``scan_out[21:16]``
+     - No function outside scan shift
+     - No function outside scan shift
+   * - ``stim_valid``, ``stim_data``, ``resp_ready``
+     - Ignored after E3, because ``stim_ready`` and ``resp_valid`` are low
+     - Taken as usual
+   * - AHB-Lite inputs
+     - Taken as usual
+     - The master must present no transfer while the pin is low
+   * - ``rail_ack``
+     - Ignored while the reset is asserted. After it the engine waits until it has seen ``rail_ack`` low.
+     - No change
+   * - ``trace_in``
      - No change
      - No change
    * - Isolation of the tile outputs (inside the engine)
@@ -575,4 +593,4 @@ Where requests meet
 RTL freeze
 ----------
 
-The RTL under ``rtl/`` is frozen as of commit 86d1aad. The first whole sign-off run of the routed engine found no register-to-register setup or hold miss in any mode or corner on extracted wires. Its one timing miss that only the RTL could change was the raw ``frst_n`` to ``ahb_hreadyout`` and ``ahb_hresp`` path (-259.4 ps at SS). The reset scheme under Resets replaces it, for findings DR-25, DR-28, DR-29 and DR-30 of the design review, and is a change to the frozen RTL. A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its commit message, and coverage at the top runs in CI from the freeze on.
+The RTL under ``rtl/`` was frozen at commit 86d1aad. The first whole sign-off run of the routed engine, on that RTL, found no register-to-register setup or hold miss in any mode or corner on extracted wires. Its one timing miss that only the RTL could change was the raw ``frst_n`` to ``ahb_hreadyout`` and ``ahb_hresp`` path (-257.7 ps at SS, and -259.4 ps in the fourth whole run at commit 86c1a81). The reset scheme under Resets replaces that path, for findings DR-25, DR-28, DR-29 and DR-30 of the design review. It is the one change to the frozen RTL (commit ebac4c8). A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its commit message, and coverage at the top runs in CI from the freeze on.

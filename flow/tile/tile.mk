@@ -33,7 +33,7 @@ TILE_LEFS = $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach tag,$(TILE_V
 TILE_GDS = $(foreach tag,$(TILE_VT_TAGS),$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 TILE_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
-TILE_TARGETS = tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-early-views
+TILE_TARGETS = tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-views-sdc tile-early-views
 $(TILE_TARGETS): export ASAP7_USE_VT = $(TILE_VT)
 $(TILE_TARGETS): export TILE_BUILD_DIR = $(abspath $(TILE_BUILD))
 export TILE_UTILIZATION TILE_CORE_MARGIN TILE_M5_PITCH TILE_M6_PITCH TILE_PLACE_DENSITY TILE_SETUP_MARGIN TILE_HOLD_MARGIN
@@ -95,6 +95,13 @@ tile-views: tile-final
 		-s "$(TILE_VT)" \
 		-o "$(addprefix $(TILE_BUILD)/views/sle_tile,.lef _SS.lib _TT.lib _FF.lib .v .spef .gds)" \
 		-- sh -c 'for corner in SS TT FF; do VIEW_CORNER=$$corner $(TILE_OPENROAD) flow/tile/views.tcl || exit 1; done'
+
+# Constraint views of both modes, one session a mode
+tile-views-sdc: tile-final
+	@$(TILE_RUN) -n views_sdc \
+		-i "$(TILE_BUILD)/6_final.odb flow/tile/views_sdc.tcl flow/tile/sle_tile.sdc flow/tile/sle_tile_shift.sdc $(TILE_COMMON)" \
+		-s "$(TILE_VT)" -o "$(addprefix $(TILE_BUILD)/views/sle_tile_,func.sdc shift.sdc)" \
+		-- sh -c 'for mode in func shift; do VIEW_MODE=$$mode $(TILE_OPENROAD) flow/tile/views_sdc.tcl || exit 1; done'
 
 # Views from the placed tile, so that the engine can be synthesized and checked early
 tile-early-views: tile-place
