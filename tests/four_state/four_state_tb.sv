@@ -57,6 +57,8 @@ module four_state_tb;
   bit released = 1'b0;
   int trace_edges = 0;
   int eclk_edges = 0;
+  int unknown_at_start = 0;
+  bit blind = 1'b0;
 
   function automatic void report_unknown(string name);
     if (reported < REPORT_LIMIT) begin
@@ -94,6 +96,12 @@ module four_state_tb;
     #0.25;
     if (!released) begin
       samples++;
+`ifdef NETLIST
+      // A first sample with no unknown flop means the checks see no cell
+      if (samples == 1) begin
+        unknown_at_start = count_unknown_flops();
+      end
+`endif
       if (trace_edges >= 3) begin
         check_output("ahb_hreadyout in reset", ahb_hreadyout);
         check_output("ahb_hresp in reset", ahb_hresp);
@@ -157,7 +165,9 @@ module four_state_tb;
   endtask
 
   initial begin
-`ifdef ISOLATION
+`ifdef NETLIST
+    $display("four-state: netlist run, tile macros stubbed with unknown outputs, engine parked");
+`elsif ISOLATION
     $display("four-state: isolation run, tiles stubbed with unknown outputs, engine parked");
 `else
     $display("four-state: reset run, tiles as RTL");
@@ -177,10 +187,15 @@ module four_state_tb;
     #(RUN_NS - $realtime);
     $display("four-state: %0d samples, %0d unknown outputs, %0d unknown flop samples, %0d bad reads",
       samples, output_faults, flop_faults, read_faults);
-`ifdef ISOLATION
+`ifdef NETLIST
+    $display("four-state: %0d flop, latch and clock gate outputs of %0d cells checked at every sample",
+      TOP_FLOP_WIRES, TOP_FLOP_CELLS);
+    $display("four-state: %0d of them unknown at the first sample", unknown_at_start);
+    blind = unknown_at_start == 0;
+`elsif ISOLATION
     $display("four-state: %0d top register wires and memory words checked at every sample", TOP_FLOP_WIRES);
 `endif
-    if (samples > 0 && output_faults == 0 && flop_faults == 0 && read_faults == 0) begin
+    if (samples > 0 && output_faults == 0 && flop_faults == 0 && read_faults == 0 && !blind) begin
       $display("FOUR-STATE PASS");
     end else begin
       $display("FOUR-STATE FAIL");

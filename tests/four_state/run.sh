@@ -1,18 +1,27 @@
 #!/usr/bin/env bash
-# Four-state simulation of the engine RTL
+# Four-state simulation of the engine RTL and final netlist
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 bad=""
+bad_netlist=""
+netlist_only=0
 while [[ $# -gt 0 ]]; do
   case $1 in
     --bad) bad=${2:?--bad needs a patch name}; shift 2 ;;
+    --netlist-only) netlist_only=1; shift ;;
+    --bad-netlist) bad_netlist=${2:?--bad-netlist needs a case name}; netlist_only=1; shift 2 ;;
     *) echo "four-state: unknown option $1" >&2; exit 2 ;;
   esac
 done
+if [[ -n $bad && $netlist_only -eq 1 ]]; then
+  echo "four-state: --bad patches the RTL and does not go with the netlist options" >&2
+  exit 2
+fi
 
 here=tests/four_state
-out=build/own/four_state
+out=${FOUR_STATE_OUT_DIR:-build/own/four_state}
+engine_netlist=${FOUR_STATE_ENGINE_NETLIST:-build/engine/6_final.v}
 mkdir -p "$out"
 
 for tool in iverilog vvp yosys python3; do
@@ -21,6 +30,16 @@ for tool in iverilog vvp yosys python3; do
     exit 1
   fi
 done
+
+failed=0
+finish() {
+  if [[ $failed -ne 0 ]]; then
+    echo "four-state: FAIL"
+    exit 1
+  fi
+  echo "four-state: PASS"
+  exit 0
+}
 
 # Read the engine's file list
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/sle_engine.json"))["files"]))')
@@ -42,7 +61,7 @@ if [[ -n $bad ]]; then
     echo "four-state: FAIL: $patch_file is missing"
     exit 1
   fi
-  out=build/own/four_state/bad_$bad
+  out=$out/bad_$bad
   rm -rf "$out"
   mkdir -p "$out/copy"
   cp --parents "${rtl[@]}" "$out/copy/"
@@ -63,6 +82,114 @@ for file in "${rtl[@]}"; do
 done
 models=("$here/cell_models.v" tb/fakeram7_128x64.sv)
 
+# Compile and run one simulation in a folder that holds its top_flops.svh
+simulate() {
+  local name=$1 work=$2 limit=$3
+  shift 3
+  echo "four-state: $name run"
+  if ! iverilog -g2012 -I "$work" -o "$work/$name.vvp" -s four_state_tb "$@" > "$work/$name.compile.log" 2>&1; then
+    grep -v "sorry: constant selects" "$work/$name.compile.log" | head -20
+    echo "four-state: FAIL: $name run does not compile"
+    failed=1
+    return
+  fi
+  local start=$SECONDS
+  timeout "$limit" vvp -n "$work/$name.vvp" > "$work/$name.log" 2>&1 || true
+  grep "^four-state:" "$work/$name.log" | sed 's/^/  /'
+  if tail -n 3 "$work/$name.log" | grep -q "^FOUR-STATE PASS"; then
+    echo "four-state: $name run PASS ($((SECONDS - start)) s)"
+  else
+    echo "four-state: $name run FAIL, log in $work/$name.log"
+    failed=1
+  fi
+}
+
+# Simulate the engine netlist with the tiles stubbed and isolation on
+netlist_run() {
+  local work=$out/netlist netlist=$engine_netlist
+  if [[ -n $bad_netlist ]]; then
+    work=$out/bad_netlist_$bad_netlist
+  fi
+  rm -rf "$work"
+  mkdir -p "$work"
+  echo "four-state: netlist run on $netlist"
+  if [[ ! -f $netlist ]]; then
+    echo "four-state: FAIL: $netlist is missing"
+    failed=1
+    return
+  fi
+  if [[ -z ${FLOW_HOME:-} ]]; then
+    echo "four-state: FAIL: FLOW_HOME is not set"
+    failed=1
+    return
+  fi
+
+  # Edit a copy of the netlist for a bad case
+  if [[ -n $bad_netlist ]]; then
+    local edit=tests/cases/four_state_netlist_$bad_netlist.py
+    if [[ ! -f $edit ]]; then
+      echo "four-state: FAIL: $edit is missing"
+      failed=1
+      return
+    fi
+    if ! python3 "$edit" "$netlist" "$work/edited.v"; then
+      echo "four-state: FAIL: $edit could not edit $netlist"
+      failed=1
+      return
+    fi
+    netlist=$work/edited.v
+  fi
+
+  # List the cell types
+  if ! python3 "$here/netlist_flops.py" cells "$netlist" sle_engine "$work/cells.txt"; then
+    failed=1
+    return
+  fi
+
+  # Build cell models from the kit's Liberty, clock gates from the own model
+  local liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
+  local flavour vt files=()
+  for flavour in R L SL; do
+    if grep -q "_ASAP7_75t_${flavour}\$" "$work/cells.txt"; then
+      vt=${flavour}VT
+      files+=("$liberty/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz" "$liberty/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
+              "$liberty/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz" "$liberty/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
+              "$liberty/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+    fi
+  done
+  {
+    echo "read_liberty -ignore_miss_func ${files[*]}"
+    echo "select $(grep -v '^ICG' "$work/cells.txt" | tr '\n' ' ')"
+    echo "write_verilog -noattr -selected $work/liberty_models.v"
+  } > "$work/models.ys"
+  if ! yosys -q -l "$work/models.log" "$work/models.ys" > /dev/null 2>&1; then
+    tail -5 "$work/models.log"
+    echo "four-state: FAIL: Yosys could not write the cell models"
+    failed=1
+    return
+  fi
+  : > "$work/icg_models.v"
+  local icg
+  for icg in $(grep '^ICG' "$work/cells.txt" || true); do
+    sed -n '/^module ICGx2_ASAP7_75t_R/,/^endmodule/p' "$here/cell_models.v" | sed "s/ICGx2_ASAP7_75t_R/$icg/" >> "$work/icg_models.v"
+  done
+
+  # List the sequential cells and write their checks
+  if ! python3 "$here/netlist_flops.py" check "$netlist" sle_engine "$work/top_flops.svh" \
+      "$work/liberty_models.v" "$work/icg_models.v"; then
+    failed=1
+    return
+  fi
+
+  simulate netlist "$work" 3600 -DISOLATION -DNETLIST "$work/liberty_models.v" "$work/icg_models.v" tb/fakeram7_128x64.sv \
+    "$here/sle_tile_stub.sv" rtl/sle_pkg.sv "$netlist" "$here/four_state_tb.sv"
+}
+
+if [[ $netlist_only -eq 1 ]]; then
+  netlist_run
+  finish
+fi
+
 # List the top's flops with Yosys
 echo "four-state: listing the top's flops with Yosys"
 cat > "$out/list_flops.ys" <<EOF
@@ -80,30 +207,15 @@ if ! yosys -q -l "$out/list_flops.log" "$out/list_flops.ys" > /dev/null; then
 fi
 python3 "$here/list_flops.py" "$out/top_flops.json" "$out/top_flops.svh"
 
-# Compile and run one simulation; print its result lines
-failed=0
-simulate() {
-  local name=$1
-  shift
-  echo "four-state: $name run"
-  if ! iverilog -g2012 -I "$out" -o "$out/$name.vvp" -s four_state_tb "$@" > "$out/$name.compile.log" 2>&1; then
-    grep -v "sorry: constant selects" "$out/$name.compile.log" | head -20
-    echo "four-state: FAIL: $name run does not compile"
-    failed=1
-    return
-  fi
-  timeout 600 vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1 || true
-  grep "^four-state:" "$out/$name.log" | sed 's/^/  /'
-  if tail -n 3 "$out/$name.log" | grep -q "^FOUR-STATE PASS"; then
-    echo "four-state: $name run PASS"
-  else
-    echo "four-state: $name run FAIL, log in $out/$name.log"
-    failed=1
-  fi
-}
+simulate reset "$out" 600 "${models[@]}" "${rtl[@]}" "$here/four_state_tb.sv"
+simulate isolation "$out" 600 -DISOLATION "${models[@]}" "${top_rtl[@]}" "$here/sle_tile_stub.sv" "$here/four_state_tb.sv"
 
-simulate reset "${models[@]}" "${rtl[@]}" "$here/four_state_tb.sv"
-simulate isolation -DISOLATION "${models[@]}" "${top_rtl[@]}" "$here/sle_tile_stub.sv" "$here/four_state_tb.sv"
+# The RTL patches of --bad leave the netlist as it is
+if [[ -z $bad ]]; then
+  netlist_run
+else
+  echo "four-state: netlist run left out, --bad patches the RTL only"
+fi
 
 # Sweep the erst_n assertion through the isolation clamps. Each run makes
 # the tile outputs unknown in one eclk cycle around the assertion, at one
@@ -180,8 +292,4 @@ else
   fi
 fi
 
-if [[ $failed -ne 0 ]]; then
-  echo "four-state: FAIL"
-  exit 1
-fi
-echo "four-state: PASS"
+finish

@@ -121,10 +121,11 @@ run_level() {
     failed=1
     return
   fi
-  local models=("$work/liberty_models.v" "$here/cell_models.v")
+  # Give every other clock gate size the ICGx2 model under its own name
+  local models=("$work/liberty_models.v" "$here/cell_models.v" "$work/icg_models.v")
+  : > "$work/icg_models.v"
   for icg in $(grep '^ICG' "$work/$top.cells" | grep -v '^ICGx2_ASAP7_75t_R$' || true); do
     sed -n '/^module ICGx2_ASAP7_75t_R/,/^endmodule/p' "$here/cell_models.v" | sed "s/ICGx2_ASAP7_75t_R/$icg/" >> "$work/icg_models.v"
-    models+=("$work/icg_models.v")
   done
 
   # Compile and shift
