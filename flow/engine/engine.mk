@@ -69,8 +69,11 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 engine: engine-final
 
-# The engine reads the tile's views, so the tile's stages come first
+# The engine reads the tile's views, so the tile's stages come first. CI
+# gives the placed tile's early views instead, and builds them itself.
+ifeq ($(ENGINE_TILE_VIEWS),$(TILE_BUILD)/views)
 engine-synth engine-insertion: tile-views
+endif
 
 engine-synth:
 	@$(ENGINE_RUN) -n synth \
