@@ -38,5 +38,14 @@ rebuild of the 350 x 250 um outline on 8 threads::
    == cts: final registers at 554.3 ps, tile pins at 322.2 ps, target 334.6 ps
    == cts wns_SS_ps=10.1 hold_SS_ps=12.6 wns_FF_ps=229.4 hold_FF_ps=7.5 tns_ps=0.0 cells=35080 area_um2=60334.5 util_pct=69.2
 
-Detailed routing on 12 threads ended its first pass with 18,557
-violations, the figure of the rebuild on 8 threads.
+Detailed routing on 12 threads gave the same passes as the rebuild on 8
+threads (18,557, 3,318 and 2,043 violations after the first three, 0 at the
+end) and the same summary, in 10,342 s against 6,039 s on the earlier
+machine::
+
+   == route wns_SS_ps=-5.7 hold_SS_ps=2.7 wns_FF_ps=201.4 hold_FF_ps=-4.1 tns_ps=-6.4 cells=124331 area_um2=60427.7 util_pct=69.3 overflow=0 drc=0
+
+The tile's routing took 4,322 s here against 2,076 s on the earlier
+machine, so this machine routes about 1.7 to 2 times slower, and the thread
+count does not change the result. The first ECO round started at 22:52
+UTC.
