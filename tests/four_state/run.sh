@@ -147,32 +147,11 @@ netlist_run() {
   fi
 
   # Build cell models from the kit's Liberty, clock gates from the own model
-  local liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
-  local flavour vt files=()
-  for flavour in R L SL; do
-    if grep -q "_ASAP7_75t_${flavour}\$" "$work/cells.txt"; then
-      vt=${flavour}VT
-      files+=("$liberty/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz" "$liberty/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
-              "$liberty/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz" "$liberty/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
-              "$liberty/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
-    fi
-  done
-  {
-    echo "read_liberty -ignore_miss_func ${files[*]}"
-    echo "select $(grep -v '^ICG' "$work/cells.txt" | tr '\n' ' ')"
-    echo "write_verilog -noattr -selected $work/liberty_models.v"
-  } > "$work/models.ys"
-  if ! yosys -q -l "$work/models.log" "$work/models.ys" > /dev/null 2>&1; then
-    tail -5 "$work/models.log"
-    echo "four-state: FAIL: Yosys could not write the cell models"
+  if ! tests/gate_models.sh "$work/cells.txt" "$work" "$here/cell_models.v"; then
+    echo "four-state: FAIL: no cell models for the netlist"
     failed=1
     return
   fi
-  : > "$work/icg_models.v"
-  local icg
-  for icg in $(grep '^ICG' "$work/cells.txt" || true); do
-    sed -n '/^module ICGx2_ASAP7_75t_R/,/^endmodule/p' "$here/cell_models.v" | sed "s/ICGx2_ASAP7_75t_R/$icg/" >> "$work/icg_models.v"
-  done
 
   # List the sequential cells and write their checks
   if ! python3 "$here/netlist_flops.py" check "$netlist" sle_engine "$work/top_flops.svh" \

@@ -41,7 +41,6 @@ if [[ -z ${FLOW_HOME:-} ]]; then
   echo "scan-shift: FAIL: FLOW_HOME is not set"
   exit 1
 fi
-liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 failed=0
 run_level() {
@@ -98,35 +97,12 @@ run_level() {
     }' "$work/$top.chains" > "$work/chains.svh"
 
   # Build cell models from the kit's Liberty, clock gates from the own model
-  local cells flavours=() files=()
-  cells=$(grep -v '^ICG\|^fakeram7\|^sle_tile$' "$work/$top.cells" | tr '\n' ' ')
-  for flavour in L R SL; do
-    if grep -q "_ASAP7_75t_${flavour}\$" "$work/$top.cells"; then
-      flavours+=("${flavour}VT")
-    fi
-  done
-  for vt in "${flavours[@]}"; do
-    files+=("$liberty/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz" "$liberty/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
-            "$liberty/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz" "$liberty/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
-            "$liberty/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
-  done
-  {
-    echo "read_liberty -ignore_miss_func ${files[*]}"
-    echo "select $cells"
-    echo "write_verilog -noattr -selected $work/liberty_models.v"
-  } > "$work/models.ys"
-  if ! yosys -q -l "$work/models.log" "$work/models.ys" > /dev/null 2>&1; then
-    tail -5 "$work/models.log"
-    echo "scan-shift: $top: FAIL: Yosys could not write the cell models"
+  if ! tests/gate_models.sh "$work/$top.cells" "$work" "$here/cell_models.v" "$here/cell_models.v"; then
+    echo "scan-shift: $top: FAIL: no cell models for the netlist"
     failed=1
     return
   fi
-  # Give every other clock gate size the ICGx2 model under its own name
   local models=("$work/liberty_models.v" "$here/cell_models.v" "$work/icg_models.v")
-  : > "$work/icg_models.v"
-  for icg in $(grep '^ICG' "$work/$top.cells" | grep -v '^ICGx2_ASAP7_75t_R$' || true); do
-    sed -n '/^module ICGx2_ASAP7_75t_R/,/^endmodule/p' "$here/cell_models.v" | sed "s/ICGx2_ASAP7_75t_R/$icg/" >> "$work/icg_models.v"
-  done
 
   # Compile and shift
   local define=()
