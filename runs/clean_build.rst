@@ -49,3 +49,33 @@ The tile's routing took 4,322 s here against 2,076 s on the earlier
 machine, so this machine routes about 1.7 to 2 times slower, and the thread
 count does not change the result. The first ECO round started at 22:52
 UTC.
+
+The first ECO round read the route's extraction and made the same choices as
+in the earlier rebuild. The tile branch balance (spine mean less the flat
+insertion delay, per copy at SS and FF)::
+
+   west before: u_tile0 -46.3/-13.8 u_tile1 -44.0/-11.8 u_tile4 -46.1/-13.6 u_tile5 -44.0/-11.7
+   west after (root R, half buffer R, leaves RLRL): u_tile0 +2.6/+4.2 u_tile1 -6.4/+1.3 u_tile4 +2.9/+4.4 u_tile5 -6.4/+1.3
+   east before: u_tile2 -29.2/+0.0 u_tile3 -33.6/-3.7 u_tile6 -28.9/+0.3 u_tile7 -33.8/-3.9
+   east after (root R, half buffer L, leaves LRLR): u_tile2 -6.0/+7.3 u_tile3 +1.2/+8.7 u_tile6 -5.7/+7.6 u_tile7 +1.0/+8.6
+
+The driver copies on the register tree, before the round's repair::
+
+   eco: clock net clknet_2_1_0_eclk_regs: 13 of 16 leaf buffers behind a copy of clkbuf_2_1_0_eclk_regs at 148.76 132.23 um
+   eco: clock net clknet_2_2_0_eclk_regs: 11 of 14 leaf buffers behind a copy of clkbuf_2_2_0_eclk_regs at 219.88 106.25 um
+   eco: clock net clknet_2_3_0_eclk_regs: 10 of 14 leaf buffers behind a copy of clkbuf_2_3_0_eclk_regs at 220.64 139.81 um
+
+Legalization moved one cell 81 um: the buffer that the round puts on
+``test_mode`` at its pin (79.6, 0.2 um) has no row there, because the rows
+are in the spine only, and it lands in the spine's south edge. The round
+then routes 902 nets again over the whole die.
+
+Not run at this landing
+-----------------------
+
+The first ECO round was routing when this record was written. The second
+ECO round, the final stage, the engine's sign-off run, the own checks and
+the engine's release run have not run in this build. The ECO rounds'
+figures on the route's extraction are estimates; the clock arrival and port
+skew of this layout are known only once the final stage and sign-off have
+run.
