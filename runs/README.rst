@@ -241,5 +241,23 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 0
      - 60,428 um2 (with tiles)
      - ``engine/arrival_balance.rst``
+   * - tile, clean checkout of bc127e5 on a new machine (make -j2 signoff), whole sign-off run and release run
+     - sign-off, SIGNOFF PASS, 28 items; release run SIGNOFF PASS
+     - +22.1 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - 0
+     - 3,028 um2
+     - ``clean_build.rst``
+   * - engine, clean checkout of bc127e5 (12 threads)
+     - detailed route, same result as the rebuild on 8 threads; first ECO round running at landing
+     - -5.7 ps (estimate)
+     - -6.4 ps
+     - -4.1 ps
+     - 0
+     - 0
+     - 60,428 um2 (with tiles)
+     - ``clean_build.rst``
 
 ``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the repeat of its fourth whole run, on the previous outline).
