@@ -45,7 +45,11 @@ The tile's constraints of ``func`` and ``shift`` are written back by OpenROAD fr
 
 The engine's GDS has the tile's layout merged in. Its SRAM cells are empty, because the kit gives ``fakeram7_128x64`` as an abstract only. The netlists leave out fillers, decaps and taps. The engine's netlist instantiates ``sle_tile`` and ``fakeram7_128x64``, so you need the tile's netlist and SPEF as well to time the engine flat.
 
-Each engine Liberty view is one timing model for every mode. It is written with the functional constraints, ``test_mode`` low and ``scan_en`` free, so that it also holds the scan chain and scan enable arcs. No input has a driving cell, because the chip adds its own driver. The clock ports get the edge that the constraints' driving cell gives them on this layout (``eclk`` 160, 100 and 70 ps and ``fclk`` 140, 90 and 60 ps at SS, TT and FF), because an ideal edge makes the engine's trees faster than sign-off times them and every hold arc too small. Every setup and hold arc is then timed again under the constraints' derates (5%, and 10% on the SRAM), because the model is characterized with the derates set aside and the chip derates no check arc. The arcs of ``rail_ack`` and the two resets have no register check behind them and keep the model's values. ``VDD``, ``VDD_EV`` and ``VSS`` are power pins at the corner's voltage. The SRAM has a typical timing view only, so every arc through an SRAM is an estimate. The clock insertion delays of both clocks are in the views.
+Each engine Liberty view is one timing model for all three modes. Each mode is characterized on its own, with the case analysis of its constraints and ``scan_en`` free, so the model holds the scan chain and scan enable arcs. An arc that differs between modes carries a ``when`` condition on the ports that the mode's constraints hold: ``test_mode`` high in ``shift`` and ``rail_ack`` low in ``evoff``. The isolation clamps are closed whenever the rail is not acknowledged, so you must hold ``rail_ack`` low when you time ``evoff`` at the chip, and ``test_mode`` high in ``shift``. Each clock-to-output arc comes twice, under ``mode (arrival, "late")`` and ``mode (arrival, "early")``. The late table gives the latest register arrival at the output and the early table the earliest, both at the constraints' 10 fF load, so the chip times setup with one and hold with the other. Outputs carry no pin capacitance, because the tables already hold the engine's own net.
+
+No input has a driving cell in the model, because the chip adds its own driver. Every setup and hold arc is timed again with the constraints' driving cell and derates (5%, and 10% on the SRAM), and loses the delay that a chip timer gives that cell into the lumped pin, because the model is characterized with the derates set aside and the chip derates no check arc. The clock ports are characterized with the edge that the driving cell gives the lumped pin, and every arc of a clock then takes the difference between the registers' arrival behind the driving cell on the routed clock net and behind the lumped pin (about -8 to -12 ps). The arcs of ``rail_ack`` and the two resets have no register check behind them and keep the model's values. ``VDD``, ``VDD_EV`` and ``VSS`` are power pins at the corner's voltage. The SRAM has a typical timing view only, so every arc through an SRAM is an estimate. The clock insertion delays of both clocks are in the views. The view step stops with FAIL if a model lacks the clock arc of an output that registers reach, because ``write_timing_model`` drops such an arc where the last input port also reaches the output through logic.
+
+The check arcs hold one value, for the constraints' driving cell and load, so a chip driver of another strength moves them, and the early table takes the late table's edge. The scan inputs read up to 78 ps worse for setup through the view than flat, because the tile's own view assumes an ideal edge at its ``scan_in`` (run record "Engine Liberty view against flat timing", section Open items).
 
 The SDC views are the constraints of each mode as read on the final layout and written back, so their port delays carry the reference arrival of this layout. The sources are ``flow/engine/sle_engine.sdc`` (``func`` and ``evoff``, chosen by ``ENGINE_MODE``) and ``flow/engine/sle_engine_shift.sdc``.
 

@@ -6,22 +6,6 @@ set views $::engine_build/views
 file mkdir $views
 set ::tile_lib(TT) $::env(ENGINE_TILE_LIB_TT)
 
-# Read one mode's constraints without a driving cell on any input, the clock
-# ports included, because write_timing_model would count the driver into every
-# arc and the chip adds its own driver at the top.
-proc views_read_sdc {mode} {
-  set ::env(ENGINE_MODE) $mode
-  set ::clock_tree_built 1
-  rename ::set_driving_cell ::views_set_driving_cell
-  proc ::set_driving_cell {args} {}
-  try {
-    read_sdc flow/engine/sle_engine.sdc
-  } finally {
-    rename ::set_driving_cell {}
-    rename ::views_set_driving_cell ::set_driving_cell
-  }
-}
-
 # Open the final layout and its wires at the given corners
 proc views_open {corners} {
   set ::engine_corners $corners
@@ -32,37 +16,140 @@ proc views_open {corners} {
   }
 }
 
-# Timing model of one corner
-if {$part in {SS TT FF}} {
-  views_open [list $part]
-  views_read_sdc func
-  # Free scan_en, so that the chain and scan enable arcs stay in the one model
-  # that serves every mode. test_mode stays low.
-  unset_case_analysis [get_ports scan_en]
-  set_propagated_clock [all_clocks]
+# Record one case analysis of a mode's constraints, scan_en left out
+proc views_record_case {mode value objects} {
+  set kept {}
+  foreach object $objects {
+    if {[get_full_name $object] ne "scan_en"} {
+      lappend kept $object
+    }
+  }
+  if {[llength $kept] > 0} {
+    dict lappend ::mode_cases $mode [list $value $kept]
+    lappend ::case_objects {*}$kept
+  }
+}
 
-  # Drive the clock ports with the edge that the SDC's driving cell gives them
-  # on this layout (eclk 155 to 162 ps, fclk 139 to 144 ps at SS). An ideal
-  # edge makes the engine's clock trees 15 to 20 ps faster at SS than sign-off
-  # times them, and every hold arc that much too small. Data ports keep an
-  # ideal edge.
-  set_input_transition [dict get {SS 160 TT 100 FF 70} $part] [get_ports eclk]
-  set_input_transition [dict get {SS 140 TT 90 FF 60} $part] [get_ports fclk]
+# Set the case analysis of one mode in place of any other
+proc views_apply_cases {mode} {
+  unset_case_analysis $::case_objects
+  foreach case [dict get $::mode_cases $mode] {
+    lassign $case value objects
+    set_case_analysis $value $objects
+  }
+}
 
-  puts "views: writing the $part timing model"
-  set lib $views/sle_engine_$part.lib
-  write_timing_model -library_name sle_engine_$part -cell_name sle_engine $lib.raw
+# Split a model into its header, templates, pins and the lines around them
+proc views_parse_model {text} {
+  set header {}
+  set templates {}
+  set skeleton {}
+  set pins {}
+  set where header
+  foreach line [split $text \n] {
+    switch $where {
+      header {
+        if {[regexp {^\s*lu_table_template\((\S+)\)\s*\{} $line -> template]} {
+          set body {}
+          set where template
+        } elseif {[regexp {^\s*cell\s*\(} $line]} {
+          lappend skeleton [list line $line]
+          set where cell
+        } else {
+          lappend header $line
+        }
+      }
+      template {
+        if {[string trim $line] eq "\}"} {
+          dict set templates $template [join $body \n]
+          set where header
+        } else {
+          lappend body [string trim $line]
+        }
+      }
+      cell {
+        if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+          lappend skeleton [list pin $pin $line]
+          set attributes {}
+          set groups {}
+          set where pin
+        } else {
+          lappend skeleton [list line $line]
+        }
+      }
+      pin {
+        if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+          set body {}
+          set depth 1
+          set where timing
+        } elseif {[string trim $line] eq "\}"} {
+          dict set pins $pin [list $attributes $groups $line]
+          set where cell
+        } else {
+          lappend attributes $line
+        }
+      }
+      timing {
+        incr depth [regexp -all {\{} $line]
+        incr depth -[regexp -all {\}} $line]
+        if {$depth == 0} {
+          lappend groups $body
+          set where pin
+        } else {
+          lappend body $line
+        }
+      }
+    }
+  }
+  return [dict create header $header templates $templates skeleton $skeleton pins $pins]
+}
 
-  # Time every setup and hold arc again under the SDC's derates, because
-  # write_timing_model characterizes with the derates set aside and the chip
-  # derates no check arc. Each value is the worst margin over the input's
-  # register endpoints of one clock: data delay against capture clock delay
-  # and the register's check, without uncertainty. scan_en is clocked on both
-  # clocks for this, because the functional SDC holds it and gives it no delay.
-  set_input_delay 0 -clock eclk [get_ports scan_en]
-  set_input_delay 0 -clock fclk -add_delay [get_ports scan_en]
+# Related pin and timing type of a timing group
+proc views_family {body} {
+  set related ""
+  set type combinational
+  foreach line $body {
+    regexp {^\s*related_pin : "([^"]+)";} $line -> related
+    regexp {^\s*timing_type : (\w+);} $line -> type
+  }
+  return [list $related $type]
+}
+
+# Value of a Liberty table at one input edge and load, extended linearly
+# beyond its last index as sta does
+proc views_lookup {slews loads rows slew load} {
+  set value 0.0
+  set corners {}
+  foreach axis [list $slews $loads] at [list $slew $load] {
+    set index [expr {[llength $axis] - 2}]
+    for {set i 0} {$i < [llength $axis] - 2} {incr i} {
+      if {$at < [lindex $axis [expr {$i + 1}]]} {
+        set index $i
+        break
+      }
+    }
+    set low [lindex $axis $index]
+    set high [lindex $axis [expr {$index + 1}]]
+    lappend corners [list $index [expr {($at - $low) / ($high - $low)}]]
+  }
+  lassign $corners slew_at load_at
+  lassign $slew_at i x
+  lassign $load_at j y
+  foreach di {0 1} wx [list [expr {1 - $x}] $x] {
+    foreach dj {0 1} wy [list [expr {1 - $y}] $y] {
+      set value [expr {$value + $wx * $wy * [lindex $rows [expr {$i + $di}] [expr {$j + $dj}]]}]
+    }
+  }
+  return $value
+}
+
+# Worst margin of every setup and hold arc at the given inputs, as
+# write_timing_model takes it: data delay against capture clock delay and the
+# register's check, without uncertainty, over the input's register endpoints of
+# one clock
+proc views_margins {ports} {
   set margins {}
-  foreach port [all_inputs -no_clocks] {
+  foreach port $ports {
     set name [get_full_name $port]
     foreach edge {rise fall} {
       foreach end [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 1000000 \
@@ -81,56 +168,523 @@ if {$part in {SS TT FF}} {
       }
     }
   }
+  return $margins
+}
 
-  # Read the model back
-  set stream [open $lib.raw r]
-  set text [read $stream]
-  close $stream
-  file delete $lib.raw
+# Timing model of one corner
+if {$part in {SS TT FF}} {
+  views_open [list $part]
 
-  # Write the derated margins into the model's check arcs. An arc with no
-  # register check behind it (the bounds on rail_ack and the raw resets)
-  # keeps the model's value.
-  set pin ""
-  set clock ""
-  set side ""
-  set edge ""
-  set lines {}
-  set derated 0
-  set kept {}
-  set shifts {max {} min {}}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
-      set side ""
-    }
-    regexp {related_pin : "([^"]+)";} $line -> clock
-    if {[regexp {timing_type : (hold|setup)_rising;} $line -> check]} {
-      set side [expr {$check eq "hold" ? "min" : "max"}]
-    }
-    regexp {^\s*(rise|fall)_constraint} $line -> edge
-    if {$side ne "" && [regexp {^(\s*)values\("([-0-9.eE+]+)"\);$} $line -> indent value]} {
-      if {[dict exists $margins $pin $clock $side $edge]} {
-        set margin [dict get $margins $pin $clock $side $edge]
-        dict lappend shifts $side [expr {$margin - $value}]
-        set line [format {%svalues("%.5f");} $indent $margin]
-        incr derated
-      } else {
-        lappend kept "$pin $clock $side"
-      }
-    }
-    lappend lines $line
+  # Read the functional constraints with the driving cell on the data inputs
+  # only. A clock port gets no driving cell, because write_timing_model would
+  # count it into every clock arc. The port delays are held back until the
+  # outputs have been measured, so that only register paths arrive there, and
+  # the derates are noted to be set aside for that measurement.
+  set ::env(ENGINE_MODE) func
+  set ::clock_tree_built 1
+  set port_delays {}
+  set derates {}
+  set drivers {}
+  set port_loads {}
+  rename ::set_driving_cell ::views_set_driving_cell
+  rename ::set_input_delay ::views_set_input_delay
+  rename ::set_output_delay ::views_set_output_delay
+  rename ::set_timing_derate ::views_set_timing_derate
+  rename ::set_load ::views_set_load
+  proc ::set_driving_cell {args} {
+    set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    set data_ports [lmap port [lindex $args end] {
+      if {[get_full_name $port] in $clock_ports} continue
+      set port
+    }]
+    lappend ::drivers [lrange $args 0 end-1]
+    eval [linsert [lreplace $args end end $data_ports] 0 ::views_set_driving_cell]
   }
-  if {$derated == 0} {
-    puts "views: FAIL: the $part model has no setup or hold arc to derate"
+  proc ::set_input_delay {args} {
+    lappend ::port_delays [linsert $args 0 ::set_input_delay]
+  }
+  proc ::set_output_delay {args} {
+    lappend ::port_delays [linsert $args 0 ::set_output_delay]
+  }
+  proc ::set_load {args} {
+    foreach port [lindex $args end] {
+      dict set ::port_loads [get_full_name $port] [lindex $args end-1]
+    }
+    eval [linsert $args 0 ::views_set_load]
+  }
+  proc ::set_timing_derate {args} {
+    lappend ::derates [linsert $args 0 ::set_timing_derate]
+    eval [linsert $args 0 ::views_set_timing_derate]
+  }
+  try {
+    read_sdc flow/engine/sle_engine.sdc
+  } finally {
+    foreach command {set_driving_cell set_input_delay set_output_delay set_timing_derate set_load} {
+      rename ::$command {}
+      rename ::views_$command ::$command
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+
+  # Take the SDC's driving cell from its Liberty, at the corner
+  set driver_cell [dict get [lindex $drivers 0] -lib_cell]
+  set driver_pin [dict get [lindex $drivers 0] -pin]
+  set drive_tables {}
+  foreach file [flow_liberty_files $part] {
+    set stream [open $file rb]
+    set text [read $stream]
+    close $stream
+    if {[string match *.gz $file]} {
+      set text [zlib gunzip $text]
+    }
+    set at [string first "cell ($driver_cell)" $text]
+    if {$at < 0} continue
+    set at [string first "pin ($driver_pin)" $text $at]
+    foreach name {cell_rise cell_fall rise_transition fall_transition} {
+      set table [string first "$name (" $text $at]
+      set fields {}
+      foreach {open close} {"index_1 (" ");" "index_2 (" ");" "values (" ");"} {
+        set from [expr {[string first $open $text $table] + [string length $open]}]
+        set table [string first $close $text $from]
+        lappend fields [string range $text $from [expr {$table - 1}]]
+      }
+      lassign $fields slews loads rows
+      set rows [lmap row [regexp -all -inline {"[^"]+"} $rows] {split [string trim $row {"}] ,}]
+      dict set drive_tables $name [list [split [string trim $slews {" }] ,] [split [string trim $loads {" }] ,] $rows]
+    }
+    break
+  }
+  if {[dict size $drive_tables] != 4} {
+    puts "views: FAIL: no delay tables for the driving cell $driver_cell in the $part Liberty"
     exit 1
   }
-  set text [join $lines \n]
-  dict for {side values} $shifts {
-    set values [lsort -real $values]
-    puts [format "views: %s %s arcs: %d derated, changed by %.1f to %.1f ps" $part \
-      [expr {$side eq "min" ? "hold" : "setup"}] [llength $values] [lindex $values 0] [lindex $values end]]
+  foreach command $derates {
+    if {[llength $command] == 4 && [lindex $command 3] eq "-cell_delay"} {
+      dict set cell_derates [lindex $command 1] [lindex $command 2]
+    }
   }
-  puts "views: $part: kept, with no register check behind them: [join [lsort -unique $kept] {, }]"
+
+  # Drive each clock port with the edge that the driving cell gives the
+  # model's lumped pin, which is all that a chip timer sees of it
+  foreach clock [all_clocks] {
+    set port [get_ports [get_full_name [get_property $clock sources]]]
+    set net [get_nets [get_full_name $port]]
+    set load [sta::capacitance_sta_ui [$net capacitance [sta::cmd_scene] max]]
+    foreach rf {rise fall} {
+      lassign [dict get $drive_tables ${rf}_transition] slews loads rows
+      set_input_transition -$rf [views_lookup $slews $loads $rows 0 $load] $port
+    }
+  }
+
+  # Collect each mode's case analysis from its own constraints, read with
+  # every other command ignored. scan_en stays free in every mode, so that the
+  # chain and scan enable arcs are in the model.
+  set modes {func evoff shift}
+  set ::mode_cases {}
+  set ::case_objects {}
+  foreach mode $modes {
+    dict set ::mode_cases $mode {}
+    set ::env(ENGINE_MODE) $mode
+    set reader [interp create]
+    foreach command {get_ports get_pins get_cells} {
+      interp alias $reader $command {} $command
+    }
+    interp alias $reader set_case_analysis {} views_record_case $mode
+    $reader eval {
+      proc unknown {args} {}
+      proc source {args} {}
+    }
+    set stream [open [expr {$mode eq "shift" ? "flow/engine/sle_engine_shift.sdc" : "flow/engine/sle_engine.sdc"}]]
+    $reader eval [read $stream]
+    close $stream
+    interp delete $reader
+    set held {}
+    foreach case [dict get $::mode_cases $mode] {
+      lassign $case value objects
+      lappend held "[llength $objects] at $value"
+    }
+    puts "views: $mode holds [join $held {, }]"
+  }
+
+  # Characterize every mode, and measure the earliest and latest register
+  # arrival at each output. write_timing_model takes the latest for its one
+  # clock-to-output table, which the chip then times hold with as well.
+  set lib $views/sle_engine_$part.lib
+  set arrivals {}
+  set sources {}
+  foreach command $derates {
+    set value [lsearch -regexp $command {^[0-9.]+$}]
+    eval [lreplace $command $value $value 1.0]
+  }
+  foreach mode $modes {
+    views_apply_cases $mode
+    puts "views: writing the $part timing model of mode $mode"
+    write_timing_model -library_name sle_engine_$part -cell_name sle_engine $lib.$mode
+
+    # Measure on the model's own terms, without derates
+    sta::worst_slack_cmd max
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach side {min max} {
+        foreach edge {rise fall} {
+          set paths [$vertex path_iterator $edge $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock mark]} continue
+            if {[get_clocks -quiet $clock] eq ""} continue
+            if {![dict exists $sources $clock]} {
+              dict set sources $clock [lmap source [get_property [get_clocks $clock] sources] {get_full_name $source}]
+            }
+            set launch [expr {$mark eq "^" ? "rise" : "fall"}]
+            set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $launch]}]]
+            foreach source [dict get $sources $clock] {
+              set key [list $name $source $launch $edge $side]
+              if {![dict exists $arrivals $mode $key] || ($side eq "max" ? $time > [dict get $arrivals $mode $key] : $time < [dict get $arrivals $mode $key])} {
+                dict set arrivals $mode $key $time
+              }
+            }
+          }
+          $paths finish
+        }
+      }
+    }
+  }
+
+  # Read the models back, with every table template named after its contents
+  set canonical {}
+  foreach mode $modes {
+    set stream [open $lib.$mode r]
+    set model($mode) [views_parse_model [read $stream]]
+    close $stream
+    file delete $lib.$mode
+    set names {}
+    dict for {name contents} [dict get $model($mode) templates] {
+      if {![dict exists $canonical $contents]} {
+        dict set canonical $contents template_[expr {[dict size $canonical] + 1}]
+      }
+      dict set names $name [dict get $canonical $contents]
+    }
+    dict for {pin entry} [dict get $model($mode) pins] {
+      lassign $entry attributes groups close
+      set renamed {}
+      foreach body $groups {
+        set lines {}
+        foreach line $body {
+          if {[regexp {^(\s*\w+)\((template_\d+)\)(\s*\{)$} $line -> head name tail]} {
+            set line "$head\([dict get $names $name]\)$tail"
+          }
+          lappend lines $line
+        }
+        lappend renamed $lines
+      }
+      dict set model($mode) pins $pin [list $attributes $renamed $close]
+    }
+  }
+
+  # Drop one output's arcs from one mode on request (VIEW_DROP_ARCS="MODE
+  # PIN"), the bad input that shows the check below failing
+  if {[info exists ::env(VIEW_DROP_ARCS)]} {
+    lassign $::env(VIEW_DROP_ARCS) drop_mode drop_pin
+    dict set model($drop_mode) pins $drop_pin [lreplace [dict get $model($drop_mode) pins $drop_pin] 1 1 {}]
+    puts "views: dropped every arc of $drop_pin from the $drop_mode model"
+  }
+
+  # Check that every output that registers reach has its clock arcs, because
+  # write_timing_model drops them at an output that the last input port also
+  # reaches through logic
+  foreach mode $modes {
+    dict for {key time} [dict get $arrivals $mode] {
+      lassign $key name source launch
+      set type [expr {$launch eq "rise" ? "rising_edge" : "falling_edge"}]
+      set found 0
+      foreach body [lindex [dict get $model($mode) pins $name] 1] {
+        if {[views_family $body] eq [list $source $type]} {
+          set found 1
+        }
+      }
+      if {!$found} {
+        puts "views: FAIL: the $part model of mode $mode has no $type arc from $source to $name, which registers reach"
+        exit 1
+      }
+    }
+  }
+
+  # Put back the derates and port delays. scan_en is clocked on both clocks
+  # for the re-timing, because the functional constraints hold it and give it
+  # no delay.
+  foreach command [concat $derates $port_delays] {
+    eval $command
+  }
+  set_input_delay 0 -clock eclk [get_ports scan_en]
+  set_input_delay 0 -clock fclk -add_delay [get_ports scan_en]
+
+  # Time every setup and hold arc again under the SDC's derates, because
+  # write_timing_model characterizes with the derates set aside and the chip
+  # derates no check arc. Another mode than func is timed again only at the
+  # inputs where its model's check arcs differ from func's.
+  foreach mode $modes {
+    views_apply_cases $mode
+    set ports {}
+    foreach port [all_inputs -no_clocks] {
+      set name [get_full_name $port]
+      if {$mode ne "func"} {
+        set checks {}
+        foreach other [list func $mode] {
+          set bodies {}
+          foreach body [lindex [dict get $model($other) pins $name] 1] {
+            if {[regexp {_(rising|falling)$} [lindex [views_family $body] 1]]} {
+              lappend bodies $body
+            }
+          }
+          lappend checks $bodies
+        }
+        if {[lindex $checks 0] eq [lindex $checks 1]} continue
+      }
+      lappend ports $port
+    }
+    puts "views: $part $mode: timing the check arcs of [llength $ports] inputs under the derates"
+    set retimed [views_margins $ports]
+    if {$mode eq "func"} {
+      set margins($mode) $retimed
+    } else {
+      set margins($mode) $margins(func)
+      foreach port $ports {
+        dict unset margins($mode) [get_full_name $port]
+      }
+      set margins($mode) [dict merge $margins($mode) $retimed]
+    }
+  }
+
+  # Measure how much later each clock tree reaches its registers behind the
+  # driving cell on the routed net than the model's tree does behind the same
+  # cell on its lumped pin. The driving cell sees the net's resistance, which
+  # the pin's capacitance does not carry, so the difference goes into every
+  # clock arc. The driving cell only goes on the clock ports now, because
+  # write_timing_model would count it into every clock arc.
+  views_apply_cases func
+  set lags {}
+  foreach clock [all_clocks] {
+    set name [sta::get_name $clock]
+    set port [get_ports [get_full_name [get_property $clock sources]]]
+    set net [get_nets [get_full_name $port]]
+    set load [sta::capacitance_sta_ui [$net capacitance [sta::cmd_scene] max]]
+    lassign [dict get $drive_tables cell_rise] slews loads rows
+    set drive [expr {[views_lookup $slews $loads $rows 0 $load] - [views_lookup $slews $loads $rows 0 0]}]
+    set ramp [mean_clock_arrival $name]
+    eval [concat set_driving_cell [lindex $drivers 0] [list $port]]
+    set lag [expr {[mean_clock_arrival $name] - $ramp - $drive}]
+    dict set lags [get_full_name $port] $lag
+    puts [format "views: %s %s registers %.1f ps later behind the driving cell on the routed net than on the lumped pin" $part $name $lag]
+  }
+
+  # Write the derated margins into each mode's check arcs, less the delay
+  # that a chip timer gives the driving cell into the model's lumped pin
+  # (its table at the pin's load less its table with no load), because the
+  # margin holds the driving cell's delay into the routed net behind the pin.
+  # An arc with no register check behind it (the bounds on rail_ack and the
+  # raw resets) keeps the model's value. Set each clock-to-output table to the
+  # measured latest arrival with no load, and give it an early copy set to
+  # the earliest. Every clock arc takes its clock's lag from above.
+  foreach mode $modes {
+    set shifts {max {} min {}}
+    set moves {}
+    set spreads {}
+    set kept {}
+    dict for {pin entry} [dict get $model($mode) pins] {
+      lassign $entry attributes groups close
+      set load 0.0
+      foreach line $attributes {
+        regexp {capacitance : ([0-9.]+);} $line -> load
+      }
+      set load_outside [expr {[dict exists $port_loads $pin] ? [dict get $port_loads $pin] : 0.0}]
+      set variants {}
+      foreach body $groups {
+        lassign [views_family $body] related type
+        set side ""
+        if {[regexp {^(setup|hold)_rising$} $type -> check]} {
+          set side [expr {$check eq "hold" ? "min" : "max"}]
+        }
+        set launch ""
+        if {[regexp {^(rising|falling)_edge$} $type -> launch]} {
+          set launch [string map {rising rise falling fall} $launch]
+        }
+        set late {}
+        set early {}
+        set table ""
+        set edge ""
+        set index {}
+        foreach line $body {
+          regexp {^\s*(\w+)\(\S+\)\s*\{} $line -> table
+          regexp {^\s*(rise|fall)_constraint} $line -> edge
+          regexp {^\s*index_1\("([^"]+)"\);} $line -> index
+          set copy $line
+          if {[regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent values]} {
+            if {$side ne "" && $table in {rise_constraint fall_constraint}} {
+              if {[dict exists $margins($mode) $pin $related $side $edge]} {
+                lassign [dict get $drive_tables cell_$edge] slews loads rows
+                set drive [expr {[views_lookup $slews $loads $rows 0 $load] - [views_lookup $slews $loads $rows 0 0]}]
+                set margin [dict get $margins($mode) $pin $related $side $edge]
+                if {$side eq "max"} {
+                  set margin [expr {$margin - [dict get $cell_derates -late] * $drive - [dict get $lags $related]}]
+                } else {
+                  set margin [expr {$margin + [dict get $cell_derates -early] * $drive + [dict get $lags $related]}]
+                }
+                dict lappend shifts $side [expr {$margin - $values}]
+                set line [format {%svalues("%.5f");} $indent $margin]
+                set copy $line
+              } else {
+                lappend kept "$pin $related $side"
+              }
+            }
+            if {$type in {min_clock_tree_path max_clock_tree_path} && [dict exists $lags $pin]} {
+              set line [format {%svalues("%.5f");} $indent [expr {$values + [dict get $lags $pin]}]]
+              set copy $line
+            }
+            set rf ""
+            regexp {^cell_(rise|fall)$} $table -> rf
+            set key [list $pin $related $launch $rf]
+            if {$launch ne "" && $rf ne "" && [dict exists $arrivals $mode [list {*}$key max]]} {
+              set at_load [views_lookup {0 1} [lmap value [split $index ,] {string trim $value}] [list [split $values ,] [split $values ,]] 0 $load_outside]
+              set latest [expr {[dict get $arrivals $mode [list {*}$key max]] + [dict get $lags $related]}]
+              set earliest $latest
+              if {[dict exists $arrivals $mode [list {*}$key min]]} {
+                set earliest [expr {[dict get $arrivals $mode [list {*}$key min]] + [dict get $lags $related]}]
+              }
+              set line "${indent}values(\"[join [lmap value [split $values ,] {format %.5f [expr {$value - $at_load + $latest}]}] ,]\");"
+              set copy "${indent}values(\"[join [lmap value [split $values ,] {format %.5f [expr {$value - $at_load + $earliest}]}] ,]\");"
+              lappend moves [expr {$latest - $at_load}]
+              lappend spreads [expr {$latest - $earliest}]
+            }
+          }
+          lappend late $line
+          lappend early $copy
+        }
+        if {$early eq $late} {
+          set early {}
+        }
+        dict set variants [list $related $type] [list $late $early]
+      }
+      dict set model($mode) pins $pin [list $attributes $variants $close]
+    }
+    dict for {side values} $shifts {
+      set values [lsort -real $values]
+      puts [format "views: %s %s %s arcs: %d derated, changed by %.1f to %.1f ps" $part $mode \
+        [expr {$side eq "min" ? "hold" : "setup"}] [llength $values] [lindex $values 0] [lindex $values end]]
+    }
+    if {[llength [dict get $shifts max]] + [llength [dict get $shifts min]] == 0} {
+      puts "views: FAIL: the $part model of mode $mode has no setup or hold arc to derate"
+      exit 1
+    }
+    set moves [lsort -real $moves]
+    set spreads [lsort -real $spreads]
+    puts [format "views: %s %s clock-to-output tables: %d, moved by %.1f to %.1f ps to the latest arrival, earliest %.1f to %.1f ps ahead" \
+      $part $mode [llength $moves] [lindex $moves 0] [lindex $moves end] [lindex $spreads 0] [lindex $spreads end]]
+    puts "views: $part $mode: kept, with no register check behind them: [join [lsort -unique $kept] {, }]"
+  }
+
+  # Merge the modes into one model. An arc that differs between modes is
+  # written once for each group of modes that share it, with a condition that
+  # the mode's constraints decide at the chip: test_mode high in shift, and
+  # rail_ack low with the evaluator off, because the clamps are closed whenever
+  # the rail is not acknowledged. Once one arc between two pins has a
+  # condition, every arc between them gets one, because sta disables an arc
+  # without a condition (of any timing type) when another arc between the same
+  # pins has a true condition.
+  set conditions {
+    func {!test_mode & rail_ack}
+    evoff {!test_mode & !rail_ack}
+    shift {test_mode}
+    {func evoff} {!test_mode}
+    {func shift} {test_mode | rail_ack}
+    {evoff shift} {test_mode | !rail_ack}
+  }
+  set lines [dict get $model(func) header]
+  dict for {contents name} $canonical {
+    lappend lines "  lu_table_template($name) \{"
+    foreach line [split $contents \n] {
+      lappend lines "    $line"
+    }
+    lappend lines "  \}"
+  }
+  set split 0
+  set conditional 0
+  foreach item [dict get $model(func) skeleton] {
+    if {[lindex $item 0] eq "line"} {
+      lappend lines [lindex $item 1]
+      if {[regexp {^\s*cell\s*\(} [lindex $item 1]]} {
+        set definition_at [llength $lines]
+      }
+      continue
+    }
+    lassign $item - pin open
+    lassign [dict get $model(func) pins $pin] attributes
+    # Give the outputs no pin capacitance. write_timing_model gives each
+    # output the load of its own net inside the engine, which its tables
+    # already count, and the chip would add that load to its net once more.
+    if {[lsearch -regexp $attributes {direction : output;}] >= 0} {
+      set attributes [lmap line $attributes {regsub {capacitance : [0-9.]+;} $line {capacitance : 0.0000;}}]
+    }
+    lappend lines $open {*}$attributes
+
+    # Group the modes that share each variant of an arc
+    set shares {}
+    foreach mode $modes {
+      dict for {family variant} [lindex [dict get $model($mode) pins $pin] 1] {
+        dict update shares $family found {
+          dict lappend found $variant $mode
+        }
+      }
+    }
+    set guarded {}
+    dict for {family found} $shares {
+      if {[dict size $found] > 1 || [lindex [dict values $found] 0] ne $modes} {
+        lappend guarded [lindex $family 0]
+      }
+    }
+
+    # Write each variant under its modes' condition
+    dict for {family found} $shares {
+      dict for {variant sharing} $found {
+        set groups [list $sharing]
+        if {$sharing eq $modes} {
+          set groups [expr {[lindex $family 0] in $guarded ? {{func evoff} shift} : [list {}]}]
+        }
+        lassign $variant late early
+        foreach group $groups {
+          set condition [expr {$group eq "" ? "" : [dict get $conditions $group]}]
+          incr conditional [expr {$condition ne ""}]
+          foreach body [list $late $early] arrival {late early} {
+            if {$body eq ""} continue
+            lappend lines "      timing() \{"
+            if {$early ne ""} {
+              lappend lines "        mode (arrival, \"$arrival\");"
+              incr split [expr {$arrival eq "early"}]
+            }
+            if {$condition ne ""} {
+              lappend lines "        when : \"$condition\";"
+            }
+            lappend lines {*}$body "      \}"
+          }
+        }
+      }
+    }
+    lappend lines [lindex [dict get $model(func) pins $pin] 2]
+  }
+  puts "views: $part: $split clock-to-output arcs with an early copy, $conditional arcs under a mode condition"
+
+  # Declare the two arrivals as modes of the cell. Neither has a condition, so
+  # the chip keeps both arcs and times setup with the late one and hold with
+  # the early one.
+  if {$split > 0} {
+    set lines [linsert $lines $definition_at \
+      "    mode_definition (arrival) \{" \
+      "      mode_value (late) \{" "      \}" \
+      "      mode_value (early) \{" "      \}" \
+      "    \}"]
+  }
+  set text [join $lines \n]
 
   # Turn the supply ports into power pins, which write_timing_model leaves as
   # plain inputs, and give both rails the corner's voltage
@@ -151,6 +705,7 @@ if {$part in {SS TT FF}} {
   set stream [open $lib w]
   puts -nonewline $stream $text
   close $stream
+
   exit
 }
 

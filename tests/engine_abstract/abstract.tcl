@@ -33,9 +33,10 @@ if {$side eq "flat"} {
 
   # Reference the port budgets to the register that the flat session picked.
   # The wrapper's only register is the model, whose clock pin sits ahead of
-  # the engine's own tree, so its reference pin is dropped. An input delay
-  # moves by the reference's late (max) or early (min) arrival, an output
-  # delay by its early (max) or late (min) arrival, with the sign reversed.
+  # the engine's own tree, so its reference pin is dropped. A port delay moves
+  # by the reference's late arrival for -max and its early arrival for -min,
+  # outputs with the sign reversed, because sta takes a reference pin's
+  # arrival on the side of the data path, at outputs too.
   array set reference {}
   set stream [open $out/$mode.$corner.reference.txt r]
   while {[gets $stream line] >= 0} {
@@ -78,7 +79,7 @@ if {$side eq "flat"} {
         set shift $reference($clock,[expr {$bound eq "-max" ? "late" : "early"}])
         set value [expr {$value + $shift}]
       } else {
-        set shift $reference($clock,[expr {$bound eq "-max" ? "early" : "late"}])
+        set shift $reference($clock,[expr {$bound eq "-max" ? "late" : "early"}])
         set value [expr {$value - $shift}]
       }
       lset words $value_at $value
@@ -131,6 +132,14 @@ foreach sdc $::env(ABSTRACT_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+
+# Hold rail_ack low with the evaluator off, on both sides. The mode's own
+# constraints close the clamps at their gates inside the engine, which the
+# wrapper does not have, and the model selects its evaluator-off arcs by
+# rail_ack, which is low whenever the clamps are closed.
+if {$mode eq "evoff"} {
+  set_case_analysis 0 [get_ports rail_ack]
+}
 
 # Drop every derate on both sides, to tell the model's missing OCV from the rest
 if {$::env(ABSTRACT_DERATE) eq "off"} {

@@ -1,0 +1,273 @@
+Engine Liberty view against flat timing
+=======================================
+
+The chip times each engine through one Liberty view a corner, written by
+``flow/engine/views.tcl``. ``tests/engine_abstract/run.sh`` times every port
+group of the engine in the modes ``func``, ``evoff`` and ``shift`` at SS and
+FF twice: through the view (a wrapper around the timing model) and flat
+(the engine's netlist and SPEF, each tile linked as its own netlist and
+SPEF). A group whose worst slack differs by more than 5 ps fails. The bounds
+on ``rail_ack``, ``rail_req`` and the raw resets are ``set_max_delay
+-ignore_clock_latency``, which no Liberty arc can carry, so those groups are
+printed but not judged.
+
+Both comparisons below ran on the detailed route of the current layout run,
+before the ECO rounds (``5_route.odb``). The database was copied to a
+folder of its own and extracted there, and the views were written from the
+copy as if it were ``6_final.odb``. The tile views are those of the same run,
+whose tile signed off. The final layout was not compared.
+
+What was run
+------------
+
+With the environment that ``engine.mk`` gives the view step::
+
+   ENGINE_EXTRACT_ODB=<copy>/5_route.odb ENGINE_EXTRACT_SPEF=<copy>/6_final.spef \
+     openroad -exit -no_init -threads 3 flow/engine/extract.tcl
+   for part in SS FF TT; do
+     ENGINE_BUILD_DIR=<copy> VIEW_PART=$part openroad -exit -no_init -threads 3 flow/engine/views.tcl
+   done
+   ABSTRACT_VIEWS=<copy>/views ABSTRACT_TILE_VIEWS=build/tile/views tests/engine_abstract/run.sh
+
+The netlist and SPEF that the comparison reads were written with the view
+step's own ``write_verilog`` line. The abstract part was not run, because
+the copy has no GDS. The "before" column is the previous ``views.tcl`` and
+comparison of commit bc127e5 on the same copy. A corner takes about 4 min
+on three threads, and the comparison 26 min.
+
+Lines from the SS session::
+
+   views: evoff holds 1 at 0, 344 at 0
+   views: shift holds 1 at 1, 2 at 1
+   views: SS eclk registers -8.7 ps later behind the driving cell on the routed net than on the lumped pin
+   views: SS fclk registers -11.8 ps later behind the driving cell on the routed net than on the lumped pin
+   views: SS func setup arcs: 818 derated, changed by -33.9 to 92.7 ps
+   views: SS func hold arcs: 818 derated, changed by 5.1 to 82.9 ps
+   views: SS func clock-to-output tables: 774, moved by -40.4 to 10.4 ps to the latest arrival, earliest 11.8 to 311.1 ps ahead
+   views: SS: 403 clock-to-output arcs with an early copy, 53 arcs under a mode condition
+
+Causes
+------
+
+Five faults added up. Four were in how the view was written and one was in
+the comparison.
+
+The comparison moved each output budget by the wrong arrival of its
+reference register. ``sta`` takes a reference pin's arrival on the side of
+the data path, the late one for setup at outputs as at inputs, and the
+comparison used the early one. At SS the reference of ``eclk`` arrives at
+424.95 ps early and 487.32 ps late, so every ``eclk`` output read 62.4 ps
+worse for setup and as much worse for hold through the view.
+
+``write_timing_model`` writes one clock-to-output table, from the latest
+arrival, and the chip times hold with it too. At SS the earliest arrival
+at an output comes 11.8 to 311.1 ps ahead of the latest. It also gives each
+output the capacitance of its own net inside the engine, which the chip adds
+to its own load, and its tables take the load as a gate load, while the SDC's
+10 fF sits behind the resistance of that net. Set to the arrival measured
+under the SDC's load, with the clock's lag below, its tables moved by
+-40.4 to +10.4 ps at SS.
+
+The single model, written in ``func``, held the arcs of ``func`` only. The
+tile chains leave through the isolation clamps, whose enable comes from
+``u_sequencer.isolate``. In ``func`` that register's path through the clamps
+reaches ``scan_out[0]`` to ``scan_out[15]`` too, and after clock tree
+synthesis, on estimated wires, it was the latest (1034.5 against 983.2 ps
+at ``scan_out[3]``). In ``shift``, ``test_mode`` holds the clamps open and
+the path is gone, and in ``evoff`` the clamps are closed and the tile chains
+do not reach the ports at all. The
+comparison also read ``evoff`` wrongly through the view, because the mode's
+case analysis on the clamp gates names cells that the wrapper does not have.
+
+A Liberty pin is a lumped capacitance. The chip times the SDC's driving
+cell into the pin, while flat timing drives the routed net behind the pin,
+whose resistance slows the driving cell. The model was characterized with
+no driving cell on any port: an ideal edge on the data ports and a fixed
+edge on the clock ports (160 and 140 ps at SS), taken on an earlier layout.
+
+The worst output port, ``stim_ready`` at SS, shows the output causes arc by
+arc (ps, from ``report_checks -format full_clock_expanded``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - View, before
+     - View, after
+     - Flat
+   * - ``eclk`` driving cell
+     - 80.01
+     - 80.01
+     - 94.09
+   * - ``eclk`` pin to ``stim_ready``, setup
+     - 701.94 (at 15.36 fF)
+     - 666.60 (at 10 fF)
+     - 655.06
+   * - reference arrival in the budget, setup
+     - 424.95
+     - 487.32
+     - 487.32
+   * - setup slack
+     - 162.99
+     - 260.71
+     - 258.18
+   * - ``eclk`` pin to ``stim_ready``, hold
+     - 620.46 (latest table)
+     - 574.46 (earliest table)
+     - 564.58
+   * - hold slack
+     - 197.53
+     - 213.90
+     - 211.37
+
+The worst input, ``ahb_haddr[7]`` hold at SS, shows the lumped pin. The
+view takes 16.84 ps for the driving cell into the pin and 56.75 ps for
+``fclk``'s, where flat timing takes 21.31 and 68.22 ps. With those, the hold
+arc that gives the flat slack of 35.43 ps is 160.1 ps. The view had
+179.57 ps and now has 159.71 ps.
+
+``write_timing_model`` has one more fault, which this layout does not hit:
+it drops the clock-to-output arc of an output that the last input port also
+reaches through logic. A small netlist shows it (an output behind a
+register and an AND gate whose other input is the last port loses its clock
+arc, and keeps it once that input is held constant).
+
+Fix
+---
+
+``flow/engine/views.tcl`` now writes each corner as follows.
+
+- Every mode is characterized on its own, with the case analysis that its
+  SDC sets (read from the SDC with every other command ignored), and
+  ``scan_en`` free in all three. The modes are merged into one model. An
+  arc that differs between modes is written once for each group of modes
+  that share it, under a ``when`` condition on the ports that the mode's SDC
+  holds at the chip: ``test_mode`` high in ``shift``, and ``rail_ack`` low in
+  ``evoff``. The clamps are closed whenever the rail is not acknowledged,
+  so at the chip you hold ``rail_ack`` low in ``evoff``. Once one arc
+  between two pins has a condition, every arc between them gets one,
+  because ``sta`` disables an unconditional arc (of any timing type) when
+  another arc between the same pins has a true condition.
+- The latest and earliest register arrivals are measured at each output,
+  under the SDC's load and without derates. Each clock-to-output table is
+  set to the latest at that load and gets a copy set to the earliest. The
+  two copies carry ``mode (arrival, "late")`` and ``mode (arrival,
+  "early")``, whose mode values have no condition, so the chip keeps both
+  and times setup with the late one and hold with the early one. Outputs
+  carry no pin capacitance.
+- Data ports keep the SDC's driving cell while the check arcs are timed.
+  Each arc then loses the delay that a chip timer gives that cell into the
+  model's pin (its table at the pin's load less its table with no load,
+  read from the cell's Liberty), derated as the check is.
+- Clock ports keep no driving cell, so that ``write_timing_model`` counts
+  none into the clock arcs. Each gets the edge that the driving cell gives
+  the lumped pin. At the end of the session the driving cell goes on the
+  clock ports, and the difference between the registers' mean arrival
+  behind it and the model's tree behind the lumped pin goes into every arc
+  of that clock (-8.7 and -11.8 ps at SS, -8.1 and -8.8 ps at FF, -9.2 and
+  -11.2 ps at TT for ``eclk`` and ``fclk``).
+- The step stops with FAIL if a model lacks a clock arc at an output that
+  registers reach. ``tests/cases/engine_view_dropped_arc.sh`` writes the SS
+  view with every arc of ``resp_valid`` dropped from the ``func`` model
+  (``VIEW_DROP_ARCS``). Run on the first ECO round of the clean-checkout
+  build (``5_eco.odb`` and its extraction, 73 s on three threads), it
+  stopped with::
+
+     views: FAIL: the SS model of mode func has no rising_edge arc from eclk to resp_valid, which registers reach
+
+In ``tests/engine_abstract/abstract.tcl``, output budgets now move by the
+reference's late arrival for setup and its early arrival for hold, and both
+sides of ``evoff`` hold ``rail_ack`` low, as the chip does.
+
+Before and after
+----------------
+
+Each cell gives the view's slack less the flat slack in ps, before and
+after, worst over the three modes. A positive figure means that the view
+reads the group better than flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``ahb_in``
+     - +11.4, +0.3
+     - -19.4, +0.5
+     - +2.0, -0.3
+     - -10.4, -0.1
+   * - ``ahb_out``
+     - -70.6, +1.0
+     - +9.4, +1.1
+     - -41.0, +0.3
+     - +4.9, +0.3
+   * - ``trace_in``
+     - +19.4, +0.3
+     - -15.7, +0.4
+     - +10.8, -0.3
+     - -10.9, -0.1
+   * - ``trace_out``
+     - -78.4, +1.1
+     - +13.7, +0.9
+     - -43.1, +0.3
+     - +7.5, +0.2
+   * - ``stim_in``
+     - +12.6, +2.1
+     - -11.8, +2.1
+     - +4.8, +0.4
+     - -8.2, +0.4
+   * - ``stim_out``
+     - -95.2, +2.5
+     - -13.9, +2.5
+     - -55.0, +0.8
+     - -4.8, +0.7
+   * - ``resp_in``
+     - +23.2, +2.1
+     - -16.3, +2.1
+     - +11.8, +0.3
+     - -9.6, +0.3
+   * - ``resp_out``
+     - -95.1, +2.6
+     - -13.6, +2.6
+     - -55.0, +0.7
+     - -7.0, +0.8
+   * - ``scan_in``
+     - +83.8, +77.5
+     - -12.1, +2.1
+     - +45.8, +44.8
+     - -8.5, +0.3
+   * - ``scan_out``
+     - -392.5, +2.6
+     - -14.5, +2.5
+     - -343.1, +0.9
+     - -7.0, +0.7
+
+``scan_out`` setup by mode, before and after: ``func`` -72.4 and +2.6,
+``evoff`` -392.5 and +2.5, ``shift`` -286.5 and +2.6 ps at SS.
+
+Open items
+----------
+
+- The comparison still ends in FAIL, on ``scan_in`` setup alone: +77.5 ps
+  at SS and +44.8 ps at FF (``func`` and ``evoff``), +57.1 and +39.8 ps in
+  ``shift``. The fault is in the tile's view, not the engine's. The worst
+  path, ``scan_in[6]`` into ``u_tile3/scan_in[0]``, reaches the tile pin
+  with a 392 ps edge, and the tile's check arc there takes an ideal edge
+  (see the open items of Tile Liberty view against flat timing). Timed
+  through the tile's view, with the comparison's reference register, the
+  engine's netlist gives that port within 2 ps of the engine's view.
+- The other groups agree within 2.6 ps. The ``eclk`` groups at SS read
+  2.1 to 2.6 ps better through the view, because one lag serves every
+  register of a clock.
+- The check arcs hold one value, for the SDC's driving cell and load. A
+  chip driver of another strength moves them, and the early copy of a
+  clock-to-output table takes the late table's slope and edge.
+- Arcs with no register check behind them (``rail_ack`` and the raw
+  resets) and the input-to-output arcs of the raw resets keep
+  ``write_timing_model``'s values, with the driving cell on the routed net.
+- TT was written (4 min, the same lines) but not compared. The final layout
+  and the ECO rounds were not compared, and neither ``signoff`` nor the
+  chip-level use of ``rail_ack`` in ``evoff`` was run.
