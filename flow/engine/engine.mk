@@ -65,7 +65,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	ENGINE_RTL_FILES="$(abspath $(ENGINE_RTL_FILES))" \
 	DONT_USE_CELLS="$(ENGINE_SYNTH_DONT_USE)" NUM_CORES=$(THREADS)
 
-.PHONY: engine engine-synth engine-floorplan engine-place engine-insertion engine-cts engine-route engine-eco engine-eco2 engine-final engine-views engine-early engine-sources engine-image
+.PHONY: engine engine-synth engine-floorplan engine-place engine-insertion engine-cts engine-route engine-eco engine-eco2 engine-eco3 engine-final engine-views engine-early engine-sources engine-image
 
 engine: engine-final
 
@@ -133,9 +133,17 @@ engine-eco: engine-route
 engine-eco2: engine-eco
 	$(call engine_eco,eco2,5_eco,5_eco2)
 
-engine-final: engine-eco2
+# Closing round: hold and slew repair only, no clock net changed
+engine-eco3: engine-eco2
+	@$(ENGINE_RUN) -n eco3 \
+		-i "$(ENGINE_BUILD)/5_eco2.odb flow/engine/eco_hold.sh flow/engine/extract.tcl flow/engine/eco_hold.tcl flow/engine/eco_route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
+		-s "$(ENGINE_VT) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_SLEW_MARGIN)" \
+		-o "$(ENGINE_BUILD)/5_eco3.odb" \
+		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco_hold.sh $(ENGINE_BUILD) $(ENGINE_THREADS) 5_eco2 5_eco3
+
+engine-final: engine-eco3
 	@$(ENGINE_RUN) -n final \
-		-i "$(ENGINE_BUILD)/5_eco2.odb flow/engine/final.tcl flow/engine/stream_gds.sh $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
+		-i "$(ENGINE_BUILD)/5_eco3.odb flow/engine/final.tcl flow/engine/stream_gds.sh $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
 		-s "$(ENGINE_VT)" -o "$(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.gds $(ENGINE_BUILD)/6_final.spef" \
 		-- sh -c '$(ENGINE_OPENROAD) flow/engine/final.tcl && flow/engine/stream_gds.sh $(ENGINE_BUILD) "$(ENGINE_LEFS)" "$(ENGINE_GDS)"'
 
