@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Engine closing ECO round: hold repair and routing of the patch
+# Engine closing ECO round: repair of data cells and routing of the patch
 #
 # eco_hold.sh BUILD THREADS IN OUT
 set -euo pipefail

@@ -1,10 +1,10 @@
-# Engine closing ECO: hold and slew repair on the routed database
+# Engine closing ECO: timing and slew repair on the routed database
 #
 # The last ECO round changes no clock net. The second timing round can copy
 # a clock driver that the first round made, and its new leaves then take the
 # edge up to 60 ps after their neighbours, so the scan paths into them miss
-# hold at FF by a few picoseconds. This round adds hold buffers and fixes
-# slew only; cells that repair leaves alone stay locked in place.
+# hold at FF by a few picoseconds. This round resizes and adds data cells
+# only; cells that repair leaves alone stay locked in place.
 
 source flow/engine/setup.tcl
 set reports $::engine_build/reports
@@ -32,7 +32,7 @@ set setup_wns [flow_slack SS max]
 set hold_wns [flow_slack FF min]
 set slew_count [sta::max_slew_violation_count]
 puts "eco: before repair, setup $setup_wns ps at SS, hold $hold_wns ps at FF, $slew_count pins over the slew limit"
-if {$hold_wns >= $::env(ENGINE_HOLD_MARGIN) && $slew_count == 0} {
+if {$setup_wns >= $::env(ENGINE_SETUP_MARGIN) && $hold_wns >= $::env(ENGINE_HOLD_MARGIN) && $slew_count == 0} {
   puts "eco: nothing to repair"
   file copy -force $in.odb $out.odb
   file copy -force $in.spef ${out}_after.spef
@@ -54,10 +54,35 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair hold, then the slew of the new buffers' wires
+# Repair setup, hold, then the slew of the new buffers' wires. The resizer can stop
+# with RSZ-0074 on a net whose global route lost a pin in an earlier round:
+# reconnect that net's driver, so that the incremental global router routes
+# it anew and its wires are redone, and repair again.
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)
+set rerouted {}
+proc eco_hold_repair {command} {
+  global block rerouted
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set ::repair_log ""
+    if {![catch {uplevel #0 [list tee -variable ::repair_log $command]} message]} {
+      return
+    }
+    if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $::repair_log -> name]} {
+      error "eco: [lindex $command 0] stopped: $message"
+    }
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    $driver disconnect
+    $driver connect $net
+    dict set rerouted $name $net
+    puts "eco: [lindex $command 0] stopped on RSZ-0074 (attempt $attempt), net $name is routed anew"
+  }
+  error "eco: [lindex $command 0] stopped five times"
+}
+eco_hold_repair [list repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN) -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
+eco_hold_repair [list repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
+eco_hold_repair [list repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)]
 
 # Legalize only new and resized cells
 foreach inst [$block getInsts] {
@@ -87,6 +112,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $rerouted {
+  dict set touched $name $net
 }
 foreach name [array names before] {
   if {[$block findInst $name] eq "NULL"} {

@@ -133,11 +133,11 @@ engine-eco: engine-route
 engine-eco2: engine-eco
 	$(call engine_eco,eco2,5_eco,5_eco2)
 
-# Closing round: hold and slew repair only, no clock net changed
+# Closing round: timing and slew repair of data cells, no clock net changed
 engine-eco3: engine-eco2
 	@$(ENGINE_RUN) -n eco3 \
 		-i "$(ENGINE_BUILD)/5_eco2.odb flow/engine/eco_hold.sh flow/engine/extract.tcl flow/engine/eco_hold.tcl flow/engine/eco_route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
-		-s "$(ENGINE_VT) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_SLEW_MARGIN)" \
+		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_SLEW_MARGIN)" \
 		-o "$(ENGINE_BUILD)/5_eco3.odb" \
 		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco_hold.sh $(ENGINE_BUILD) $(ENGINE_THREADS) 5_eco2 5_eco3
 
