@@ -95,21 +95,35 @@ proc eco_path_slack {endpoint} {
   return [get_property $path slack]
 }
 set upsized 0
+# Read the paths into names first, because resizing frees the path objects
+set targets {}
 foreach path [find_timing_paths -scenes SS -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -slack_max $::env(ENGINE_SETUP_MARGIN)] {
-  set endpoint [get_property $path endpoint]
+  set drivers {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
-    set inst [get_cells -of_objects $pin]
-    set inst_name [get_full_name $inst]
+    if {[get_property $pin direction] eq "output"} {
+      lappend drivers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  lappend targets [list [get_full_name [get_property $path endpoint]] $drivers]
+}
+foreach target $targets {
+  lassign $target endpoint_name drivers
+  set endpoint [get_pins -quiet $endpoint_name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports -quiet $endpoint_name]
+  }
+  if {$endpoint eq ""} continue
+  foreach inst_name $drivers {
+    set inst [get_cells -quiet $inst_name]
+    if {$inst eq ""} continue
     set master [get_property $inst ref_name]
     if {![regexp {^(.*)x(\d+)(f?)_(ASAP7_75t_[LR])$} $master -> family drive fast flavour]
         || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $family]} continue
     set best $master
     set best_slack [eco_path_slack $endpoint]
-    foreach candidate [get_lib_cells -quiet */${family}x*_$flavour] {
-      set name [get_name $candidate]
+    foreach name [lmap candidate [get_lib_cells -quiet */${family}x*_$flavour] {get_name $candidate}] {
       if {![regexp "^${family}x(\\d+)f?_$flavour\$" $name -> size] || $size <= $drive} continue
       replace_cell $inst_name $name
       set slack [eco_path_slack $endpoint]
@@ -121,7 +135,7 @@ foreach path [find_timing_paths -scenes SS -path_delay max -group_path_count 10 
     replace_cell $inst_name $best
     if {$best ne $master} {
       incr upsized
-      puts [format "eco: %s %s to %s, path to %s at %.1f ps" $inst_name $master $best [get_full_name $endpoint] $best_slack]
+      puts [format "eco: %s %s to %s, path to %s at %.1f ps" $inst_name $master $best $endpoint_name $best_slack]
     }
   }
 }
