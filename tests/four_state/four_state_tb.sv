@@ -9,6 +9,7 @@ module four_state_tb;
   localparam real RUN_NS = 600.0;
   localparam int STATUS_READS = 4;
   localparam int REPORT_LIMIT = 20;
+  localparam int TILE_CHAINS = 16;
 
   logic eclk = 1'b0;
   logic fclk = 1'b0;
@@ -90,8 +91,11 @@ module four_state_tb;
   // Sample a quarter cycle after each eclk edge, where no clock edge falls.
   // While the resets are low, each output is judged from the edge at which
   // its synchronizer has settled: E3 for stim_ready and resp_valid, E4 for
-  // rail_req and F3 for the AHB-Lite outputs. The clamped scan outputs
-  // follow the raw erst_n pin and are judged at once.
+  // rail_req and F3 for the AHB-Lite outputs. The clamped scan outputs of
+  // the tile chains follow the raw erst_n pin and are judged at once. The top's
+  // own chains have no function outside scan shift and end on registers that
+  // a synchronized reset clears, or none (the trace stage), so they are judged
+  // once the resets are released.
   always @(posedge eclk) begin
     #0.25;
     if (!released) begin
@@ -114,7 +118,7 @@ module four_state_tb;
       if (eclk_edges >= 4) begin
         check_output("rail_req in reset", rail_req);
       end
-      check_output("scan_out in reset", scan_out);
+      check_output("scan_out in reset", scan_out[TILE_CHAINS-1:0]);
     end else begin
       samples++;
       check_output("ahb_hreadyout", ahb_hreadyout);
