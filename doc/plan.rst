@@ -122,16 +122,16 @@ The whole engine is counted below as eight times the tile plus the top. Logic ce
      - 15,000
      - 23,959
      - 26,829
-     - 31,097
-     - 124,281
+     - 31,833
+     - 125,250
    * - Engine, eight tiles and the top
      - 223,000
      - 203,935
      - 184,309
-     - 197,113
-     - 522,793
+     - 197,849
+     - 523,762
 
-All figures come from databases built from commit 8bd2730. The placed ones are from ``3_place.odb`` of each level. The routed ones are from the tile's final layout (``6_final.odb``) and from the top's detailed route (``5_route.odb``), ahead of its two ECO rounds, which add buffers and resize cells. The tile drops its synthesis buffers at the floorplan and placement adds its own, so it places fewer cells than it synthesizes. The top's count grows from placement to the route by the clock trees, the hold buffers and the repair of the long spine wires. With their taps, the placed levels hold 20,685 cells a tile and 31,750 in the top, 197,230 in the engine. In the routed rows the tile adds 1,000 taps, 13,068 fillers and 14,994 decaps to its logic, and the top 4,921 taps, 20,886 fillers and 67,377 decaps. The routed engine therefore counts 197,113 logic instances against the estimate of 223,000, and 522,793 with the taps, fillers and decaps that fill its rows.
+The synthesized and placed figures come from databases built from commit 8bd2730 (the placed ones from ``3_place.odb`` of each level). The routed ones come from the final layouts of the clean-checkout build, the tile's of commit bc127e5 and the engine's after its closing ECO round with the flow of commit 478d2d5 (``6_final.odb``), counted by ``scripts/cell_count.tcl``. The tile drops its synthesis buffers at the floorplan and placement adds its own, so it places fewer cells than it synthesizes. The top's count grows from placement to the final layout by the clock trees, the hold buffers, the repair of the long spine wires and the three ECO rounds. With their taps, the placed levels hold 20,685 cells a tile and 31,750 in the top, 197,230 in the engine. In the routed rows the tile adds 1,000 taps, 13,068 fillers and 14,994 decaps to its logic, and the top 4,921 taps, 21,136 fillers and 67,360 decaps. The final engine therefore counts 197,849 logic instances against the estimate of 223,000, and 523,762 with the taps, fillers and decaps that fill its rows, beside its 16 SRAMs.
 
 Units
 -----

@@ -259,5 +259,23 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 0
      - 60,428 um2 (with tiles)
      - ``clean_build.rst``
+   * - engine, clean checkout of bc127e5, second ECO round and final stage
+     - sign-off, SIGNOFF FAIL on ``slack`` (and ``record`` against the previous outline's figures), 28 items passed; port skew 37.3 ps, IR with the tiles' power passes
+     - -0.7 ps
+     - -0.7 ps
+     - -9.2 ps
+     - 0
+     - 0
+     - 60,477 um2 (with tiles)
+     - ``clean_build.rst``
+   * - engine, closing ECO round (flow of 478d2d5) on the clean build's second round
+     - sign-off with ``--record``, SIGNOFF PASS, 29 items
+     - +3.4 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - 60,479 um2 (with tiles)
+     - ``clean_build.rst``
 
-``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the repeat of its fourth whole run, on the previous outline).
+``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the closing ECO round of the clean-checkout build).

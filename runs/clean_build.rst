@@ -70,12 +70,147 @@ Legalization moved one cell 81 um: the buffer that the round puts on
 are in the spine only, and it lands in the spine's south edge. The round
 then routes 902 nets again over the whole die.
 
-Not run at this landing
------------------------
+The first ECO round's routing met one pin without an access point on its
+first attempt (DRT-1231), freed that pin's net and routed clean on the
+second. The round took 9,636 s::
 
-The first ECO round was routing when this record was written. The second
-ECO round, the final stage, the engine's sign-off run, the own checks and
-the engine's release run have not run in this build. The ECO rounds'
-figures on the route's extraction are estimates; the clock arrival and port
-skew of this layout are known only once the final stage and sign-off have
-run.
+   == eco wns_SS_ps=-14.8 hold_SS_ps=-9.2 wns_FF_ps=240.8 hold_FF_ps=-4.1 tns_ps=-22.1 cells=125046 area_um2=60466.1 util_pct=69.3 touched_nets=902 freed_nets=1 drc=0 slew_violations=0 clock_slew_SS_ps=55.0
+
+The work stopped during the second round, and ``make -j2 signoff`` was run
+again in the same clone and build folder. The first round was up to date,
+the tile's sign-off run repeated (SIGNOFF PASS, 28 checks, the same
+figures), and the second round ran from its start in 4,738 s. Its branch
+balance left every tile copy within 10.1 ps of the spine's mean at SS and
+FF, and its driver copies went on two nets that the first round had made::
+
+   eco: clock net eco_clkcopy_net_1: 6 of 11 leaf buffers behind a copy of eco_clkcopy_1 at 238.81 109.08 um
+   eco: clock net eco_clkcopy_net_2: 5 of 10 leaf buffers behind a copy of eco_clkcopy_2 at 251.49 141.51 um
+   == eco2 wns_SS_ps=0.1 hold_SS_ps=7.7 wns_FF_ps=240.7 hold_FF_ps=-9.2 tns_ps=0.0 cells=125245 area_um2=60477.3 util_pct=69.4 touched_nets=292 freed_nets=0 drc=0 slew_violations=0 clock_slew_SS_ps=55.0
+
+Sign-off of the second round
+----------------------------
+
+The final stage (96 s) and ``signoff run signoff/sle_engine.toml -j 12``
+followed. SIGNOFF FAIL, 28 items passed, ``slack`` and ``record`` failed::
+
+   fail setup/func/SS: -0.000667 ns (at least 0), stim_valid to u_stim_skid.remaining_q[5]$_SDFF_PP0_/D; 1 of 12905 endpoints miss, by 0.000667 ns in all
+   fail hold/func/FF: -0.009237 ns (at least 0), u_sequencer.settle_count_q[0]$_SDFFE_PN0P_/QN to u_sequencer.outstanding_q[0]$_SDFFE_PP0P_/SI; 5 of 12900 endpoints miss, by 0.02116 ns in all
+   fail hold/func/TT: -0.002548 ns (at least 0), u_sequencer.settle_count_q[0]$_SDFFE_PN0P_/QN to u_sequencer.outstanding_q[0]$_SDFFE_PP0P_/SI; 1 of 12900 endpoints miss, by 0.002548 ns in all
+
+The same lines came in ``evoff``, and the hold lines in ``shift``. The
+``record`` failures are the figures of the previous outline's fourth run in
+``runs/signoff.csv`` (synthesis cells, cell area, wire length, setup slack,
+excepted endpoints). Every other item passed, among them both pending rows'
+causes:
+
+- ``clocks`` ``port_skew`` of ``eclk``: 37.3 ps at SS, 36.4 ps at TT and
+  35.6 ps at FF, against 50 (59.1 ps on the earlier build, before the driver
+  copies). No port register is over.
+- ``ir`` on the new grid with every tile's own power: ``VDD`` 1.66% (11.6 mV
+  at ``u_pair4/u_sram_a``), ``VDD_EV`` 0.37% (2.59 mV at ``u_tile4``),
+  ``VSS`` 1.31% (9.16 mV at ``u_pair0/u_sram_a``), against 1.9%.
+- ``goals``: the die is 350 x 250 um (87,500 um2).
+
+The five hold misses are scan paths between neighbouring registers on
+different leaves. ``u_sequencer.outstanding_q[0]`` hangs on
+``clkbuf_leaf_17_eclk_regs`` behind the second round's copy
+``eco2_clkcopy_1``, whose leaves take the edge at 330.7 ps at FF, while
+``u_sequencer.settle_count_q[0]`` hangs on a leaf behind the first round's
+copy at 271.6 ps. The second copy stands at the centroid of its far leaves,
+which are spread along the spine, so its own net (40 fF) and the wires to
+its leaves (54 ps through the leaf buffer) are long and those leaves came
+about 60 ps later than before. The round timed its hold repair on the
+placement's estimate of the new clock wires, and the routed wires were
+slower. The setup miss is the path that the second round's setup repair
+left at +6.7 ps on the estimate (``RSZ-0062``), five half adders of the
+skid buffer's count behind the ``stim_valid`` input budget.
+
+A closing ECO round (``engine-eco3``, ``flow/engine/eco_hold.sh`` and
+``eco_hold.tcl``) now follows the two timing rounds. It repairs setup, hold
+and slew on the second round's extraction with data cells only, and changes
+no clock net, so that what sign-off saw of the clock stands. Its first run
+stopped in hold repair with ``RSZ-0074`` on net ``_07557_`` (found route to
+1 pins, expected 2). The round now reconnects such a net's driver, so that
+the incremental global router routes it anew, and repairs again, as the
+timing rounds do.
+
+The cause, a driver copy of a net that an earlier round's copy drives, stays
+in ``flow/engine/eco.tcl``. Changing that script reruns both timing rounds
+(about four hours on this machine), so it was left for a later build and is
+listed in the README.
+
+The closing ECO round
+---------------------
+
+``make engine`` in the same build folder, with the flow of commit 478d2d5,
+found every stage up to the second round up to date and ran the closing
+round on the second round's extraction (4,833 s, nearly all of it the
+router's passes over the whole die) and the final stage (111 s)::
+
+   eco: before repair, setup 0.1 ps at SS, hold -9.2 ps at FF, 0 pins over the slew limit
+   eco: _14628_ INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_L, path to u_stim_skid.remaining_q[5]$_SDFF_PP0_/D at 1.7 ps
+   eco: _14632_ INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_L, path to u_stim_skid.remaining_q[5]$_SDFF_PP0_/D at 3.8 ps
+   eco: _14634_ INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_L, path to u_stim_skid.remaining_q[5]$_SDFF_PP0_/D at 4.4 ps
+   [INFO RSZ-0032] Inserted 16 hold buffers.
+   eco: repair_design stopped on RSZ-0074 again on net _07557_, going on without it
+   eco: 38 nets to route again
+   == eco3 wns_SS_ps=4.1 hold_SS_ps=15.4 wns_FF_ps=240.7 hold_FF_ps=9.9 tns_ps=0.0 cells=125274 area_um2=60478.5 util_pct=69.4 touched_nets=38 freed_nets=0 drc=0 slew_violations=0 clock_slew_SS_ps=55.0
+
+``repair_timing`` found no move for the ``stim_valid`` path (``RSZ-0075``,
+rebuffering failed on its three drivers), and the round's own upsizing of
+the path's cells gained 4.3 ps. The second slew repair stopped on the same
+``RSZ-0074`` net twice and was left. No pin is over the slew limit on the
+round's extraction.
+
+Two runs of the round failed before this one and changed nothing in the
+build: the first stopped in hold repair on ``RSZ-0074``, the second
+(OpenROAD signal 11) on stale path objects in the upsizing step.
+
+A ``make views`` with ``ENGINE_THREADS=4`` on the command line started the
+engine's floorplan stage by mistake, because the thread count is part of
+each stage's command line. It was stopped within a minute, before it wrote
+the floorplan database. It had rewritten the bump table ``2_bumps.csv`` with
+the same script and inputs (35 sites: 7 ``VDD``, 11 ``VDD_EV``, 17 ``VSS``,
+first site at 25.0, 39.5 um) and the floorplan log. The stage's stamp was
+written again from the input record of its last good run, so that no later
+stage reran.
+
+Sign-off of the closing round
+-----------------------------
+
+``signoff run signoff/sle_engine.toml -j 12 --record`` on that final layout,
+in the checkout of commit 478d2d5 (45 minutes on 12 cores beside the own checks and views, most of it ``drc``)::
+
+   figures: bench_peak_start_ns=9891.5 bench_peak_end_ns=11660 bench_evaluations_per_cycle=32 synth_cells=23959 die_area_um2=87500 core_area_um2=87406 cell_area_um2=4632.9 wire_length_um=5.3854e+05 power_mw=111.76 period_ns=1 setup_slack_ns=0.003439 hold_slack_ns=0.009915 timed_endpoints=45101 exceptions=22 excepted_endpoints=6646 max_delays_ns=1.8
+   SIGNOFF PASS sle_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``record`` is not applicable in a ``--record`` run; the run wrote its 16
+figures into ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second ECO round
+     - Closing round
+   * - Setup at SS, worst
+     - -0.7 ps
+     - +3.4 ps
+   * - Hold at FF, worst
+     - -9.2 ps (5 endpoints)
+     - +9.9 ps
+   * - Hold at TT, worst
+     - -2.5 ps
+     - +14.2 ps
+   * - ``port_skew`` of ``eclk`` at SS
+     - 37.3 ps
+     - 37.5 ps
+   * - Static IR, ``VDD``, ``VDD_EV``, ``VSS``
+     - 1.66%, 0.37%, 1.31%
+     - 1.66%, 0.37%, 1.31%
+   * - Cell area (top)
+     - 4,631.7 um2
+     - 4,632.9 um2
+   * - Power
+     - 111.76 mW
+     - 111.76 mW

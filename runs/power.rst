@@ -23,14 +23,11 @@ level.
      - RTL, testbench, design file and SDC equal to those of commit ebac4c8
        (the report names no commit)
    * - Engine top
-     - whole run on the 350 x 250 um layout, not finished when this record
-       was written
-     - none yet
-     - none
-
-The engine's power, its drop and its maps are therefore not in this
-record. The earlier engine run was on the previous layout, so its figures
-are not repeated here.
+     - ``signoff run signoff/sle_engine.toml --record`` on the final layout
+       of the clean-checkout build after its closing ECO round (flow of
+       commit 478d2d5)
+     - SIGNOFF PASS
+     - the same RTL and testbench; the tiles counted with the tile's run
 
 Power
 -----
@@ -63,6 +60,34 @@ them.
    * - Leakage, within the above
      - 0.012 mW
 
+The engine's run gives, from its report's figures::
+
+   power  PASS  total: 111.76 mW on the run test=workload, mode func, corner TT
+   power  note: each sle_tile counts with the 3.827 mW of its own run
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Engine ``sle_engine``
+   * - Clock
+     - 4.278 mW
+   * - Sequential
+     - 3.348 mW
+   * - Combinational
+     - 2.781 mW
+   * - Macro: eight tiles at 3.827 mW
+     - 30.62 mW
+   * - Macro: sixteen SRAMs at 4.42 mW
+     - 70.74 mW
+   * - Total
+     - 111.76 mW
+   * - Leakage, within the above
+     - 2.093 mW
+
+The top's own cells take 10.41 mW, a third of them in its clock trees.
+The macro figure (101.36 mW) is the sum of the two macro rows.
+
 At the engine each tile counts with these 3.827 mW, and each SRAM with
 4.42 mW rather than the 1.6 mW that the plan's section "Power grid and IR
 budget" takes at measured power. The kit's Liberty view of
@@ -80,8 +105,11 @@ The tile is planned as the densest draw in the engine, fed by ``VDD_EV``
 alone. Over its core of 5,921 um2 it draws 0.65 uW/um2. One SRAM as
 counted draws 4.42 mW on 361 um2, or 12.2 uW/um2, and still 4.4 uW/um2 at
 the plan's 1.6 mW. The SRAMs, not the tiles, are the densest loads of the
-engine. The density of the spine as a whole needs the engine run and is not
-given here.
+engine. The spine (350 x 91.8 um, 32,130 um2) carries the top's 10.41 mW
+and the SRAMs' 70.74 mW on ``VDD``, 2.5 uW/um2 on average, four times the
+tile's density, so the tile is not the densest draw of the engine as
+counted here. At the plan's 1.6 mW an SRAM, the spine would still draw
+1.1 uW/um2.
 
 Activity against the peak workload
 ----------------------------------
@@ -226,6 +254,33 @@ tile and 1.9% at the engine top. Lines from the tile's run::
      - 0.5%
      - lane 2 write register
      - ``tile/sle_tile_ir_VSS.png``
+   * - Engine top
+     - ``VDD``
+     - 1.66% (11.6 mV)
+     - 1.9%
+     - SRAM ``u_pair4/u_sram_a``
+     - ``engine/sle_engine_ir_VDD.png``
+   * - Engine top
+     - ``VDD_EV``
+     - 0.37% (2.59 mV)
+     - 1.9%
+     - ``u_tile4``
+     - ``engine/sle_engine_ir_VDD_EV.png``
+   * - Engine top
+     - ``VSS``
+     - 1.31% (9.16 mV)
+     - 1.9%
+     - SRAM ``u_pair0/u_sram_a``
+     - ``engine/sle_engine_ir_VSS.png``
+
+The engine's drops are from its sign-off run above, on the one 50 um bump
+lattice, with each source point on the M9 straps under a pad. The worst
+``VDD`` and ``VSS`` drops sit at SRAMs of the south and north rows, between
+pads, and carry the SRAMs' 4.42 mW each; at the plan's 1.6 mW they would be
+lower. The engine maps were drawn with::
+
+   python3 scripts/ir_map.py build/signoff/sle_engine/ir/VDD.voltage.csv runs/engine/sle_engine_ir_VDD.png --die 350 250
+   python3 scripts/ir_map.py build/signoff/sle_engine/ir/VDD_EV.voltage.csv runs/engine/sle_engine_ir_VDD_EV.png --die 350 250 --mark 8
 
 The maps are drawn by ``scripts/ir_map.py`` from the voltage tables of the
 ``ir`` check (``ir/NET.voltage.csv``), over the whole die, with the worst
@@ -251,8 +306,6 @@ that map needs ``--mark``.
 Not checked
 -----------
 
-- The engine's power, drop and maps on the new layout (its run had not
-  finished). The maps in ``runs/engine`` are still of the earlier layout.
 - Power and drop at TT only, without glitch power.
 - The graph with varied gates and sources ran on a copy of the testbench
   outside the repository. The testbench's own workload is unchanged, so
