@@ -271,3 +271,62 @@ Open items
 - TT was written (4 min, the same lines) but not compared. The final layout
   and the ECO rounds were not compared, and neither ``signoff`` nor the
   chip-level use of ``rail_ack`` in ``evoff`` was run.
+
+On the final layout
+-------------------
+
+``make views`` wrote the views from the final layout of the clean-checkout
+build after its closing ECO round (flow of commit 478d2d5), and
+``tests/engine_abstract/run.sh`` compared them with flat timing on the
+view step's netlist and SPEF (about 40 minutes beside the sign-off runs).
+Lines from the SS view session::
+
+   views: SS eclk registers -8.9 ps later behind the driving cell on the routed net than on the lumped pin
+   views: SS fclk registers -11.9 ps later behind the driving cell on the routed net than on the lumped pin
+   views: SS func clock-to-output tables: 774, moved by -40.4 to 10.6 ps to the latest arrival, earliest 11.8 to 223.0 ps ahead
+
+The result, view less flat in ps, worst over the modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``ahb_in``, ``ahb_out``
+     - +1.0
+     - +1.1
+     - +0.3
+     - +0.3
+   * - ``trace_in``, ``trace_out``
+     - +1.0
+     - +0.9
+     - +0.3
+     - +0.2
+   * - ``stim_in``, ``stim_out``
+     - +2.6
+     - +2.7
+     - +0.7
+     - +0.7
+   * - ``resp_in``, ``resp_out``
+     - +2.6
+     - +2.6
+     - +0.8
+     - +0.8
+   * - ``scan_in``
+     - +78.9 (``func``, ``evoff``), +59.0 (``shift``)
+     - +2.2
+     - +45.5, +40.8
+     - +0.3
+   * - ``scan_out``
+     - +2.6
+     - +2.6
+     - +0.8
+     - +0.7
+
+The script ends in FAIL on ``scan_in`` setup alone, as on the route. The
+view is optimistic there: flat, the worst ``scan_in`` setup slack is
++221.3 ps at SS in ``func`` and the view gives +300.2 ps. No other group
+differs by more than 2.7 ps.
