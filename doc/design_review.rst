@@ -282,32 +282,32 @@ The plan was reviewed against the requirements, before design work and again aft
 Rows covered by layout runs
 ---------------------------
 
-Rows whose cover is a layout or sign-off check hold only once a run of the present flow shows them. The 350 x 250 um outline has one such sign-off run so far, on the second ECO round of its first rebuild (run record: Engine: tile clock arrival, port skew and a third ECO round). The table gives what that run and the earlier ones showed, and what waits for the next whole sign-off run.
+Rows whose cover is a layout or sign-off check hold only once a run of the present flow shows them. On the 350 x 250 um outline they are shown by the sign-off run of the clean-checkout build after its closing ECO round (run record: Whole build from a clean checkout), which gave SIGNOFF PASS with 29 checks, and by the own checks on the same layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Rows
-     - Shown so far
+     - Shown
      - Open
    * - DR-19, DR-23, DR-25, R-3
-     - Every timing item passed on the 350 x 250 um outline, the ``frst_n`` path of DR-25 included, hold at FF and the shift mode.
-     - The next whole run, on the present flow
+     - Every timing item passed in ``func``, ``evoff`` and ``shift`` at SS, TT and FF (setup +3.4 ps, hold +9.9 ps); no raw reset pin reaches an output, and every port path has its slack in the report.
+     - none
    * - F-1, F-2, F-5
-     - Route with no violation, and sign-off ``drc`` and ``lvs`` passed on the 350 x 250 um outline.
-     - The next whole run
+     - Route with no violation after three ECO rounds; sign-off ``drc``, ``lvs`` and ``routing`` passed.
+     - none
    * - DR-18, R-8
-     - ``crossings`` failed only on an unlisted register name of a Gray pointer bit, since added to the sign-off configuration.
-     - The next whole run
+     - ``crossings`` passed, the Gray pointer bit's register name included.
+     - none
    * - DR-21, DR-22, DR-24, DR-26, DR-31
-     - On the previous outline the fourth whole run (commit 86c1a81) gave VDD 0.80%, VDD_EV 0.38% and VSS 0.70% against 1.9%, on the bumps that DR-26 withdrew. The IR figures of the run on the 350 x 250 um outline left out the tiles' own power and are not used. ``scripts/check_floorplan.tcl`` runs in CI on the one-lattice bump table.
-     - ``ir`` on every rail, and the ``die_area_um2`` goal, in the next whole run
+     - ``ir`` passed on every rail with the tiles' own power and the one 50 um bump lattice: ``VDD`` 1.66%, ``VDD_EV`` 0.37%, ``VSS`` 1.31% against 1.9%; the ``die_area_um2`` goal passed at 87,500 um2. ``scripts/check_floorplan.tcl`` runs in CI on the bump table.
+     - none
    * - F-3
-     - ``tests/clock_arrival`` passed on the third ECO round of the 350 x 250 um outline, whose layout failed timing. ``tests/flat_timing`` has not run on this outline.
-     - Both checks on the next whole run (pending row ``clock_arrival``)
+     - ``tests/clock_arrival`` passed: every tile copy's mean within 5.0 ps of the spine's at SS and 6.1 ps at FF. ``tests/flat_timing`` passed in every mode (setup +216.6 ps at SS, hold +20.3 ps at FF).
+     - none
    * - F-4
-     - The clock-tree stage of the rebuild from the floorplan ended within its 15 ps bar (tile pins at 322.2 ps against a target of 334.6 ps at SS).
+     - The clock-tree stage ended within its 15 ps bar (tile pins at 322.2 ps against a target of 334.6 ps at SS), and ``clocks`` passed with ``port_skew`` of ``eclk`` at 37.5 ps against 50.
      - none
    * - DR-14
-     - ``tests/scan_shift`` passed on the fourth whole run's final netlist (previous outline).
-     - The shift run on the next final netlist
+     - ``tests/scan_shift`` passed on both final netlists, the engine's 22 chains included.
+     - none

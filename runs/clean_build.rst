@@ -214,3 +214,53 @@ figures into ``runs/signoff.csv``.
    * - Power
      - 111.76 mW
      - 111.76 mW
+
+Own checks on the final layout
+------------------------------
+
+``scripts/own_checks.sh`` of commit 478d2d5, with the tests of commit
+cb8b5fd for the four-state run, on the final layouts of both levels and the
+sign-off run's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``four_state``
+     - FAIL on the first run: the final netlist's ``scan_out[21:16]`` were
+       unknown in the first three cycles of reset. Those are the top's own
+       chains, which the interface table gives no function outside scan
+       shift, and chain 21 ends on the trace stage, which no reset clears.
+       The testbench judged all 22 bits at once in reset; it now judges the
+       tile chains' ``scan_out[15:0]`` at once and the rest after the
+       resets (commit cb8b5fd). Then PASS on the RTL (reset, isolation,
+       360-run ``erst_n`` sweep) and on the final netlist (5,268 sequential
+       outputs). The clamp bypass still fails (577 unknown flop samples).
+   * - ``mutant_equivalence``
+     - PASS
+   * - ``scan_shift``
+     - PASS, the tile's 2 chains and the engine's 22 chains (1,242 shift
+       cycles)
+   * - ``flat_timing``
+     - PASS in ``func``, ``evoff`` and ``shift``: setup +216.6 ps at SS,
+       hold +85.7 ps at SS and +20.3 ps at FF
+   * - ``clock_arrival``
+     - PASS: every copy's mean -5.0 to 0.0 ps from the spine's at SS and
+       -2.7 to +6.1 ps at FF
+   * - ``vt_mix``
+     - PASS
+   * - ``floorplan``
+     - FAIL in the working tree, on a file outside the committed flow: an
+       uncommitted routing script set the top layer through a variable,
+       which the check cannot read (28 items passed). In a clean clone of
+       commit 1d926f3 on the same build: PASS, 29 items.
+   * - ``upf``
+     - FAIL, two misses::
+
+          upf: MISS: isolation ISO_EV: u_tile2/seq_changed also drives hold4825, outside u_iso2
+          upf: MISS: isolation ISO_EV: u_tile6/seq_changed also drives hold5616, outside u_iso6
+
+       Both hold buffers come from the route stage's hold repair and are in
+       every database since ``5_route.odb``. The README lists the miss and
+       its fix.
