@@ -269,7 +269,7 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 60,477 um2 (with tiles)
      - ``clean_build.rst``
    * - engine, closing ECO round (flow of 478d2d5) on the clean build's second round
-     - sign-off with ``--record``, SIGNOFF PASS, 29 items
+     - sign-off with ``--record``, SIGNOFF PASS, 29 items; release run SIGNOFF PASS, 30 items
      - +3.4 ps
      - 0
      - +9.9 ps

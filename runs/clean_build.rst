@@ -264,3 +264,18 @@ sign-off run's parasitics:
        Both hold buffers come from the route stage's hold repair and are in
        every database since ``5_route.odb``. The README lists the miss and
        its fix.
+
+Release run of the engine
+-------------------------
+
+``signoff run signoff/sle_engine.toml --release -j 12 --out
+build/signoff-release/sle_engine``, started in the checkout of commit
+06071b0 (after the recorded figures were committed) on the same final
+layout::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sle_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's release run on the same build gave SIGNOFF PASS before (above).
+The hand-off views of the engine were written by ``make views`` from this
+layout.
