@@ -51,9 +51,9 @@ Two conditions of the release are not met. The engine's layout is not the produc
 
 - Release 1.0 is not made from a clean checkout in one go. The engine's layout took one `make -j2 signoff` of commit bc127e5 through its second ECO round, then the closing ECO round and final stage from the flow of commit 478d2d5 in the same build folder. On this machine the engine's detailed route takes 2.9 hours and each ECO round 1.3 to 2.7 hours, so a whole rebuild needs more than one session.
 - The UPF check (`tests/upf`) fails on the final layout with two misses: the route stage's hold repair put a buffer on the tile output `seq_changed` of `u_tile2` and of `u_tile6` ahead of its isolation clamp (`hold4825`, `hold5616`, present since the detailed route). Those top cells sit on `VDD` with their input on a `VDD_EV` tile pin, so their input floats when the tile is off, although the clamp behind them still holds the sequencer's input low. `signoff` does not check this. The fix, for the next build, is to keep repair off the nets between the tile pins and the clamps (`set_dont_touch` in every stage that repairs), and it needs the engine rebuilt from its route.
-- The second ECO round copies a clock driver that the first round's copy made (`eco2_clkcopy_1` behind `eco_clkcopy_1`); the new copy stands at the centroid of leaves spread along the spine, and its leaves came about 60 ps later than their neighbours, which left five scan paths 9.2 ps short of hold at FF. The closing round repairs the misses with data cells. The cause stays in `flow/engine/eco.tcl`, because changing it reruns both timing rounds; a later build should copy a driver only once, or only where the copy brings its leaves earlier.
+- The second ECO round copies a clock driver that the first round's copy made (`eco2_clkcopy_1` behind `eco_clkcopy_1`); the new copy stands at the centroid of leaves spread along the spine, and its leaves came about 60 ps later than their neighbours, which left five scan paths 9.2 ps short of hold at FF. The closing round repairs the misses with data cells. The cause stays in `flow/engine/eco.tcl`, because changing it reruns both timing rounds; a later build should copy a driver only once, or only where the copy brings its leaves earlier. For the same reason the closing round repeats, in `eco_hold.tcl` and `eco_hold.sh`, about 35 lines of the timing round's cell locking, touched-net collection and routing retries (`duplicates` lists them) instead of sharing them with `eco.tcl` and `eco.sh`; they should be merged when the timing rounds are next rebuilt.
 - ECO rounds on a database that earlier ECO rounds routed stop the resizer with `RSZ-0074` (no global route tree for a net) on a few nets. The closing round met it on net `_07557_` in its second slew repair and went on without that repair; sign-off found no slew or capacitance violation. Routing the net anew did not clear it.
-- Each ECO round still routes over the whole die, because the installed `detailed_route` has no per-net option: 4,833 s for 38 nets in the closing round. A method that routes the touched nets alone in a scratch session, with the other nets held as special wires, routed a synthetic tile ECO clean ([record](runs/engine/eco_incremental_route.rst)); it is not yet part of the flow and has not run on the engine.
+- Each ECO round still routes over the whole die, because the installed `detailed_route` has no per-net option: 4,833 s for 38 nets in the closing round. A method that routes the touched nets alone in a scratch session, with the other nets held as special wires, was being tried on a copy of the tile at this landing; it is not part of the flow, and neither it nor its record is landed.
 - Engine setup at SS is +3.4 ps on one input path, `stim_valid` through five half adders of the skid buffer's count, behind the 450 ps stimulus budget. `repair_timing` finds no move there (`RSZ-0075`); the closing round upsized three inverters for 4.3 ps.
 - Engine views against flat timing (`tests/engine_abstract` on the final layout): every port group in every mode at SS and FF agrees within 2.7 ps but `scan_in` setup, which the view reads 78.9 ps (SS) and 45.5 ps (FF) better than flat, so the script ends in FAIL ([record](runs/engine/views_against_flat.rst)). The cause is in the tile's view (below).
 - Tile views: hold into the tiles reads 3 to 46 ps worse than flat timing at FF (safe), setup into the tiles up to 83 ps better at SS, and output hold 5.4 to 23.6 ps better at FF; flat timing covers these. The tile's check arcs at `scan_in` assume an ideal edge, so the engine's own view reads `scan_in` setup up to 79 ps better than flat timing (optimistic; flat slack +221 ps at SS). Fixing the tile's views changes the engine's inputs and needs an engine rebuild.
