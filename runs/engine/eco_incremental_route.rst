@@ -17,8 +17,10 @@ the engine's closing round it routed the patch in 15 minutes on 4 threads,
 against 1 h 15 min on 12 threads for the whole die, and changed the wires of
 4 untouched nets instead of 257. Sign-off's DRC fails on that layout,
 however, with nine corner-to-corner spacing markers between new wires and
-held ones. The script is therefore not part of the repository, and the ECO
-rounds still route the whole die. Its text, in the corrected form of the
+held ones, which the router does not check against held wires. A check after
+each round and a reroute of the nets in its markers passed sign-off's DRC
+and LVS, but took the routing to about 60 minutes. The script is therefore
+not part of the repository, and the ECO rounds still route the whole die. Its text, in the corrected form of the
 second engine run, is kept with the trial's data outside the repository, and
 the commands below name it by its place in the flow of the trial.
 
@@ -290,12 +292,120 @@ at the last M3 marker (database units)::
    _08176_ (held)    M3  189612 101281 189630 101412
 
 The router reported none of them. The whole-die route of the same placed
-database passed the same DRC, on the same 188 windows. The trial did not find
-out whether the router leaves this rule unchecked against special wires or
-altogether, so no correction was tried. Widening the held wires' ends by
+database passed the same DRC, on the same 188 windows. This trial did not
+find out whether the router leaves this rule unchecked against special wires
+or altogether (the next section answers it). Widening the held wires' ends by
 2 nm in the routing session would keep new corners 20 nm away on M2 and M3,
 but M4 to M7 carry other corner rules (``CORNERONLY 0.048`` and ``0.075``),
 and the window test, the rounds and the whole DRC would have to be run again.
+
+Corner spacing checked after each round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third trial, on a further copy of the same data, looked for the cause of
+the nine markers with the router's own checker (``drt::check_drc``) on a
+2 x 2 um box around the last M3 marker of the second run's layout:
+
+.. list-table:: Router check of the same two wires, held in different ways
+   :header-rows: 1
+
+   * - How the nets are held
+     - ``drt::check_drc``
+   * - both regular (the routed database)
+     - ``Corner Spacing  srcs: net:_01114_ net:_08176_ ... on Layer M3``
+   * - ``_08176_`` made special, as the script holds it
+     - no violation
+   * - ``_01114_`` made special instead
+     - no violation
+
+The router checks ``LEF58_CORNERSPACING`` (``CORNERSPACING CONVEXCORNER
+WIDTH 0.0 SPACING 0.02`` on M2 and M3) between regular wires but not
+between a regular wire and a special one, while it still reports shorts
+against special wires. The source line behind this was not found, because
+no router source is on this machine, so the cause rests on the router's
+behaviour. With every net regular, the checker found exactly nine markers
+at routed nets, all of them corner spacing at the nine places that sign-off
+had reported.
+
+The trial's copy of the script therefore gained a check after each round that
+ends without a router violation. The round's database is written, a separate
+session reads it with every net regular and runs ``drt::check_drc`` in
+20 um tiles within 1 um of the wires of the nets routed since the last
+check, and every net in a marker that touches one of them is routed again
+in the next round, held nets included. The round limit went up to eight.
+
+.. list-table:: Check-and-reroute rounds on the closing round (after rounds 1 and 2 of the second run)
+   :header-rows: 1
+
+   * - Round
+     - Threads
+     - Nets routed
+     - Router
+     - Check
+     - Markers found
+   * - check of round 2
+     - 3
+     - (60 checked)
+     - 
+     - 5 min 47 s
+     - 9 corner spacing
+   * - 3
+     - 3
+     - 16
+     - 244 s, 0 violations
+     - 385 s
+     - 6 corner spacing (5 on M2 and M3, 1 on M4)
+   * - 4
+     - 3
+     - 9
+     - 258 s, 0 violations
+     - 426 s
+     - 1
+   * - 5
+     - 3
+     - 2
+     - 301 s, 0 violations
+     - 204 s
+     - 1
+   * - 6
+     - 3
+     - 2
+     - 249 s, 0 violations
+     - 138 s
+     - 0
+
+Sign-off's physical checks then passed on that layout (``--only drc,lvs``,
+4 threads, 1 h 6 min)::
+
+   PASS  lvs          7 of 7 items passed, 514 s
+   PASS  drc          3 of 3 items passed, 3938 s
+           note: the deck ran on 188 of the die's 936 windows; --seed draws others
+
+On the same 188 windows M3.S.6 fell from 6 markers to none and M2.S.6 from
+7 to 2. Neither sign-off run judged the two that stay, and at one of them
+the wires are the same in both layouts. The flow's report on its own
+extraction gave setup +14.2 ps and hold +15.1 ps at SS, and +256.2 and
++9.7 ps at FF. The incremental route changed the wires of 17 untouched nets,
+none of them a clock net.
+
+The loop does not make the router see held line ends, it finds them
+afterwards, and each reroute can meet another held end (9, 6, 1, 1 and 0
+markers over five checks). Each round costs 3.5 to 5 minutes of routing
+even for two nets, because the first iterations pass over the whole die,
+and 2 to 7 minutes of checking. Routing took about 60 minutes on 3 to 4
+threads against 1 h 15 min on 12 threads for the whole die, and 2 h 33 min
+of CPU against 12 h 49 min. The saving in elapsed time is too small to take
+the risk into the flow, so the ECO rounds still route the whole die.
+
+This trial was not run end to end. Rounds 1 and 2 are those of the second
+run, rounds 3 and 4 ran with a version that checked every routed net, and
+the route list of round 5 was carried over by hand after that version
+stopped at its limit of four rounds. A checker over the whole box of the
+routed nets once took 24.4 GB, so the check works in tiles. A marker that
+the router cannot clear would use up the rounds and stop the script. The
+check's bad input is the second run's database, on which it found the nine
+markers; it is not a file in ``tests/cases``. Sign-off timing, IR, the own
+checks and the views were not run on this layout.
 
 Floorplan check
 ~~~~~~~~~~~~~~~
@@ -490,9 +600,10 @@ What failed or was not checked
 ------------------------------
 
 - Sign-off's DRC fails on the incremental route of the closing round
-  (M2.S.6 and M3.S.6, nine markers), so ``eco.sh`` still calls the
-  whole-die ``detailed_route``, no ECO round uses the script, and the script
-  is not in the repository.
+  (M2.S.6 and M3.S.6, nine markers). With a check after each round it passes,
+  but routing then takes about 60 minutes against 75 for the whole die, so
+  ``eco.sh`` still calls the whole-die ``detailed_route``, no ECO round uses
+  the script, and the script is not in the repository.
 - The DRC ran on 188 of the die's 936 windows, as sign-off samples it. Other
   windows of the patch may hold more such markers.
 - The script's open-pin check and digest were seen to fail on a bad copy on

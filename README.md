@@ -50,7 +50,7 @@ Release 1.0 is not made. The previous build passed both release runs (the tile w
 - The UPF check (`tests/upf`) failed on the previous build's final layout: the route stage's hold repair put a buffer on the tile output `seq_changed` of `u_tile2` and of `u_tile6` ahead of its isolation clamp. Every engine stage now marks the 344 nets from tile outputs to clamps `dont_touch` (`flow/engine/setup.tcl`, seen in the rebuild's placement log: "344 tile output nets kept from repair"); the check has not yet run on a layout built that way.
 - The second ECO round of the previous build copied a clock driver that the first round's copy made, and the copy's leaves came about 60 ps late, which left five scan paths 9.2 ps short of hold at FF. `flow/engine/eco.tcl` now copies a driver only once. The rule has not yet acted in a build: on a trial on the previous build's second round no trunk net was over the copy threshold.
 - ECO rounds on a database that earlier ECO rounds routed stop the resizer with `RSZ-0074` (no global route tree for a net) on a few nets; the round routes such a net anew and goes on when it repeats. The previous closing round met it on net `_07557_` in its last slew repair; sign-off found no slew or capacitance violation.
-- Each ECO round routes over the whole die (1.3 to 2.7 hours). Routing the touched nets alone, with the others held as special wires, took 15 minutes on the previous closing round and passed LVS, but sign-off's DRC found nine corner-to-corner spacing markers between new and held wires (M2.S.6, M3.S.6) that the router did not report, so it is not landed ([record](runs/engine/eco_incremental_route.rst)).
+- Each ECO round routes over the whole die (1.3 to 2.7 hours). Routing the touched nets alone, with the others held as special wires, took 15 minutes on the previous closing round and passed LVS, but sign-off's DRC found nine corner-to-corner spacing markers between new and held wires (M2.S.6, M3.S.6), because the router does not check that rule against special wires. A check with every net regular after each round, and a reroute of the nets in its markers, passed sign-off's DRC and LVS after six rounds, but took about 60 minutes against 75 for the whole die, so it is not landed ([record](runs/engine/eco_incremental_route.rst)).
 - Engine setup at SS was +3.4 ps on one input path in the previous build, `stim_valid` through five half adders of the skid buffer's count, behind the 450 ps stimulus budget. `repair_timing` finds no move there (`RSZ-0075`); the closing round upsizes the path's cells.
 - Engine views against flat timing (`tests/engine_abstract`): with the tile's check tables, `scan_in` setup reads 5.5 ps (SS) better through the engine's view than flat, 0.5 ps over the script's 5 ps bar, so the script still ends in FAIL; the engine's view step adds 3.9 ps on that path against 2.1 ps on other `eclk` inputs, and the extra 1.8 ps is not traced. The tile views read setup into the tiles 1.4 to 1.7 ps better than flat ([record](runs/tile/views_against_flat.rst)). The tile's early views (`flow/tile/early_views.tcl`, used by CI only) still take single values at an ideal edge.
 - The raw `frst_n` reaches the address-phase valid flag's capture enable; it is a crossing of scheme `other`, argued and exercised by bench `fabric_release`, but zero-delay simulation never shows metastability.
