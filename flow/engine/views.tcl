@@ -420,10 +420,40 @@ if {$part in {SS TT FF}} {
   set_input_delay 0 -clock eclk [get_ports scan_en]
   set_input_delay 0 -clock fclk -add_delay [get_ports scan_en]
 
+  # Measure how much later each clock tree reaches its registers behind the
+  # driving cell on the routed net than the model's tree does behind the same
+  # cell on its lumped pin. The driving cell sees the net's resistance, which
+  # the pin's capacitance does not carry, so the difference goes into every
+  # clock-to-output and clock tree arc. The driving cell only goes on the
+  # clock ports now, because write_timing_model would count it into every
+  # clock arc.
+  views_apply_cases func
+  set lags {}
+  set clock_drives {}
+  foreach clock [all_clocks] {
+    set name [sta::get_name $clock]
+    set port [get_ports [get_full_name [get_property $clock sources]]]
+    set net [get_nets [get_full_name $port]]
+    set load [sta::capacitance_sta_ui [$net capacitance [sta::cmd_scene] max]]
+    lassign [dict get $drive_tables cell_rise] slews loads rows
+    set drive [expr {[views_lookup $slews $loads $rows 0 $load] - [views_lookup $slews $loads $rows 0 0]}]
+    set ramp [mean_clock_arrival $name]
+    eval [concat set_driving_cell [lindex $drivers 0] [list $port]]
+    set lag [expr {[mean_clock_arrival $name] - $ramp - $drive}]
+    dict set lags [get_full_name $port] $lag
+    dict set clock_drives [get_full_name $port] $drive
+    puts [format "views: %s %s registers %.1f ps later behind the driving cell on the routed net than on the lumped pin" $part $name $lag]
+  }
+
   # Time every setup and hold arc again under the SDC's derates, because
   # write_timing_model characterizes with the derates set aside and the chip
-  # derates no check arc. Another mode than func is timed again only at the
-  # inputs where its model's check arcs differ from func's.
+  # derates no check arc. The driving cell is now on the clock ports, so each
+  # arc holds the early or late arrival at its own capture pins. The lag does
+  # not serve here, because it is a mean midway between early and late, and
+  # the tile clock pins sit behind a root buffer of their own (with it, setup
+  # into the tiles read 3.9 ps optimistic at SS). Another mode than func is
+  # timed again only at the inputs where its model's check arcs differ from
+  # func's.
   foreach mode $modes {
     views_apply_cases $mode
     set ports {}
@@ -457,36 +487,16 @@ if {$part in {SS TT FF}} {
     }
   }
 
-  # Measure how much later each clock tree reaches its registers behind the
-  # driving cell on the routed net than the model's tree does behind the same
-  # cell on its lumped pin. The driving cell sees the net's resistance, which
-  # the pin's capacitance does not carry, so the difference goes into every
-  # clock arc. The driving cell only goes on the clock ports now, because
-  # write_timing_model would count it into every clock arc.
-  views_apply_cases func
-  set lags {}
-  foreach clock [all_clocks] {
-    set name [sta::get_name $clock]
-    set port [get_ports [get_full_name [get_property $clock sources]]]
-    set net [get_nets [get_full_name $port]]
-    set load [sta::capacitance_sta_ui [$net capacitance [sta::cmd_scene] max]]
-    lassign [dict get $drive_tables cell_rise] slews loads rows
-    set drive [expr {[views_lookup $slews $loads $rows 0 $load] - [views_lookup $slews $loads $rows 0 0]}]
-    set ramp [mean_clock_arrival $name]
-    eval [concat set_driving_cell [lindex $drivers 0] [list $port]]
-    set lag [expr {[mean_clock_arrival $name] - $ramp - $drive}]
-    dict set lags [get_full_name $port] $lag
-    puts [format "views: %s %s registers %.1f ps later behind the driving cell on the routed net than on the lumped pin" $part $name $lag]
-  }
-
-  # Write the derated margins into each mode's check arcs, less the delay
-  # that a chip timer gives the driving cell into the model's lumped pin
-  # (its table at the pin's load less its table with no load), because the
-  # margin holds the driving cell's delay into the routed net behind the pin.
-  # An arc with no register check behind it (the bounds on rail_ack and the
-  # raw resets) keeps the model's value. Set each clock-to-output table to the
-  # measured latest arrival with no load, and give it an early copy set to
-  # the earliest. Every clock arc takes its clock's lag from above.
+  # Write the derated margins into each mode's check arcs. A margin holds the
+  # delays of the driving cells into the routed data and clock nets, so each
+  # arc loses the delay that a chip timer gives the data port's driving cell
+  # into the model's lumped pin and gains that of the clock port's (its table
+  # at the pin's load less its table with no load), derated as the check
+  # takes them. An arc with no register check behind it (the bounds on
+  # rail_ack and the raw resets) keeps the model's value. Set each
+  # clock-to-output table to the measured latest arrival with no load, and
+  # give it an early copy set to the earliest. Every clock-to-output and clock
+  # tree arc takes its clock's lag from above.
   foreach mode $modes {
     set shifts {max {} min {}}
     set moves {}
@@ -526,10 +536,11 @@ if {$part in {SS TT FF}} {
                 lassign [dict get $drive_tables cell_$edge] slews loads rows
                 set drive [expr {[views_lookup $slews $loads $rows 0 $load] - [views_lookup $slews $loads $rows 0 0]}]
                 set margin [dict get $margins($mode) $pin $related $side $edge]
+                set clock_drive [dict get $clock_drives $related]
                 if {$side eq "max"} {
-                  set margin [expr {$margin - [dict get $cell_derates -late] * $drive - [dict get $lags $related]}]
+                  set margin [expr {$margin - [dict get $cell_derates -late] * $drive + [dict get $cell_derates -early] * $clock_drive}]
                 } else {
-                  set margin [expr {$margin + [dict get $cell_derates -early] * $drive + [dict get $lags $related]}]
+                  set margin [expr {$margin + [dict get $cell_derates -early] * $drive - [dict get $cell_derates -late] * $clock_drive}]
                 }
                 dict lappend shifts $side [expr {$margin - $values}]
                 set line [format {%svalues("%.5f");} $indent $margin]

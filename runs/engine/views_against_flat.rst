@@ -382,3 +382,132 @@ than flat. The engine's view step adds 3.9 ps on this path, where it adds
 2.1 ps on the ``eclk`` input groups that end at top registers. That extra
 1.8 ps was not traced. The ``scan_in`` hold groups are unchanged (+2.2 ps
 at SS, +0.3 ps at FF).
+
+Capture clock of each check arc
+-------------------------------
+
+The remaining 5.5 ps at ``scan_in`` was traced arc by arc on its worst path,
+``scan_in[6]`` through ``u_tile3/scan_in[0]`` to a scan flop inside the tile
+(``func`` at SS), in the same folder as the section above. The data side
+agrees to 0.00 ps between the two timings, and the whole difference lies in
+the capture clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - ps
+   * - one lag per clock, the mean of early and late arrivals, where setup captures on the early one
+     - +2.17
+   * - the tile clock pins sit behind root buffers of their own (``tile_eclk_root_east`` and ``_west``), whose delay moves unlike the register tree's
+     - +1.77
+   * - the tile view: the top's leaf buffer drives the tile's lumped 7.98 fF clock pin, not its wires
+     - +0.98
+   * - the tile view: the tile's first clock buffer characterized behind an ideal edge
+     - +0.60
+
+The capture clock at ``u_tile3/eclk`` in the view step, first with the
+lumped pin's edge alone and then with the SDC's driving cell on the routed
+net::
+
+   lumped:  21.59 168.72    0.00 1000.00 ^ eclk (in)
+            19.94  36.48   78.22 1078.22 ^ tile_eclk_root_east/Y (BUFx16f_ASAP7_75t_R)
+                           1.26 1192.13 ^ u_tile3/eclk (sle_tile)
+   routed:  21.59 175.60   74.90 1074.90 ^ eclk (in)
+            19.94  35.17   63.14 1138.04 ^ tile_eclk_root_east/Y (BUFx16f_ASAP7_75t_R)
+                           1.26 1251.79 ^ u_tile3/eclk (sle_tile)
+
+The pin comes 59.66 ps later behind the routed net. Less the 72.50 ps that
+the chip gives the driving cell into the lumped pin (0.95 of 76.31 ps), the
+arc needs -12.83 ps, where the clock's one lag gave -8.90 ps.
+
+``flow/engine/views.tcl`` now puts the driving cell on the clock ports before
+the check arcs are timed again, so that each arc holds the early (setup) or
+late (hold) arrival at its own capture pins. Each arc then gains the delay
+that the chip gives the clock port's driving cell into the lumped pin, as it
+loses the data port's, derated as the check takes them. The lag is measured
+as before and serves only the clock-to-output and clock tree arcs. In the
+written Liberty files only ``setup_rising`` and ``hold_rising`` values
+changed. Lines of the SS session::
+
+   views: SS func setup arcs: 818 derated, changed by -31.5 to 100.2 ps
+   views: SS func hold arcs: 818 derated, changed by 6.7 to 84.9 ps
+
+``tests/engine_abstract/run.sh`` on the SS and FF views written so, with
+the tile's check-table views::
+
+   abstract: func SS: scan_in   setup      221.3    222.9       +1.6  ok
+   abstract: shift SS: scan_in   setup     2493.2   2495.0       +1.8  ok
+   abstract: func FF: scan_in   setup      442.0    443.0       +1.0  ok
+   abstract: PASS
+
+View less flat in ps, worst over the modes, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``ahb_in``
+     - +0.3, 0.0
+     - +0.4, 0.0
+     - -0.3, 0.0
+     - -0.2, 0.0
+   * - ``ahb_out``
+     - +1.0, +1.0
+     - +1.1, +1.1
+     - +0.3, +0.3
+     - +0.3, +0.3
+   * - ``trace_in``
+     - +0.3, 0.0
+     - +0.4, 0.0
+     - -0.3, 0.0
+     - -0.1, 0.0
+   * - ``trace_out``
+     - +1.0, +1.0
+     - +0.9, +0.9
+     - +0.4, +0.4
+     - +0.2, +0.2
+   * - ``stim_in``
+     - +2.1, 0.0
+     - +2.1, 0.0
+     - +0.4, 0.0
+     - +0.3, 0.0
+   * - ``stim_out``
+     - +2.6, +2.6
+     - +2.7, +2.7
+     - +0.7, +0.7
+     - +0.7, +0.7
+   * - ``resp_in``
+     - +2.1, 0.0
+     - +2.1, 0.0
+     - +0.3, 0.0
+     - +0.3, 0.0
+   * - ``resp_out``
+     - +2.6, +2.6
+     - +2.6, +2.6
+     - +0.8, +0.8
+     - +0.8, +0.8
+   * - ``scan_in``
+     - +5.8, +1.8
+     - +2.2, 0.0
+     - +2.5, +1.1
+     - +0.3, 0.0
+   * - ``scan_out``
+     - +2.6, +2.6
+     - +2.6, +2.6
+     - +0.8, +0.8
+     - +0.7, +0.7
+
+The outputs keep the clock's one lag, so the ``eclk`` output groups still
+read 2.6 ps and the ``fclk`` ones 1.0 ps better through the view at SS
+(setup at the outputs needs about -6.4 ps and hold about -11.6 ps, against the
+lag's -8.9 ps). The 1.6 ps left at ``scan_in`` is the tile view's lumped clock
+pin, which probably also gives the 1.4 to 1.7 ps that the tile record finds
+at every tile pin. Neither was changed. TT was written but not compared, the
+abstract part was not written, and the "before" column is the comparison of
+the section above.
+
