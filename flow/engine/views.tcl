@@ -307,12 +307,8 @@ if {$part in {SS TT FF}} {
     puts "views: $mode holds [join $held {, }]"
   }
 
-  # Characterize every mode, and measure the earliest and latest register
-  # arrival at each output. write_timing_model takes the latest for its one
-  # clock-to-output table, which the chip then times hold with as well.
+  # Characterize every mode without derates
   set lib $views/sle_engine_$part.lib
-  set arrivals {}
-  set sources {}
   foreach command $derates {
     set value [lsearch -regexp $command {^[0-9.]+$}]
     eval [lreplace $command $value $value 1.0]
@@ -321,35 +317,6 @@ if {$part in {SS TT FF}} {
     views_apply_cases $mode
     puts "views: writing the $part timing model of mode $mode"
     write_timing_model -library_name sle_engine_$part -cell_name sle_engine $lib.$mode
-
-    # Measure on the model's own terms, without derates
-    sta::worst_slack_cmd max
-    foreach port [all_outputs] {
-      set name [get_full_name $port]
-      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-      foreach side {min max} {
-        foreach edge {rise fall} {
-          set paths [$vertex path_iterator $edge $side]
-          while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock mark]} continue
-            if {[get_clocks -quiet $clock] eq ""} continue
-            if {![dict exists $sources $clock]} {
-              dict set sources $clock [lmap source [get_property [get_clocks $clock] sources] {get_full_name $source}]
-            }
-            set launch [expr {$mark eq "^" ? "rise" : "fall"}]
-            set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $launch]}]]
-            foreach source [dict get $sources $clock] {
-              set key [list $name $source $launch $edge $side]
-              if {![dict exists $arrivals $mode $key] || ($side eq "max" ? $time > [dict get $arrivals $mode $key] : $time < [dict get $arrivals $mode $key])} {
-                dict set arrivals $mode $key $time
-              }
-            }
-          }
-          $paths finish
-        }
-      }
-    }
   }
 
   # Read the models back, with every table template named after its contents
@@ -391,6 +358,75 @@ if {$part in {SS TT FF}} {
     puts "views: dropped every arc of $drop_pin from the $drop_mode model"
   }
 
+  # Put back the derates
+  foreach command $derates {
+    eval $command
+  }
+
+  # Measure how much later each clock tree reaches its registers behind the
+  # driving cell on the routed net than the model's tree does behind the same
+  # cell on its lumped pin. The driving cell sees the net's resistance, which
+  # the pin's capacitance does not carry, so the difference goes into the
+  # clock tree arcs. The driving cell only goes on the clock ports now,
+  # because write_timing_model would count it into every clock arc.
+  views_apply_cases func
+  set lags {}
+  set clock_drives {}
+  foreach clock [all_clocks] {
+    set name [sta::get_name $clock]
+    set port [get_ports [get_full_name [get_property $clock sources]]]
+    set net [get_nets [get_full_name $port]]
+    set load [sta::capacitance_sta_ui [$net capacitance [sta::cmd_scene] max]]
+    lassign [dict get $drive_tables cell_rise] slews loads rows
+    set drive [expr {[views_lookup $slews $loads $rows 0 $load] - [views_lookup $slews $loads $rows 0 0]}]
+    set ramp [mean_clock_arrival $name]
+    eval [concat set_driving_cell [lindex $drivers 0] [list $port]]
+    set lag [expr {[mean_clock_arrival $name] - $ramp - $drive}]
+    dict set lags [get_full_name $port] $lag
+    dict set clock_drives [get_full_name $port] $drive
+    puts [format "views: %s %s registers %.1f ps later behind the driving cell on the routed net than on the lumped pin" $part $name $lag]
+  }
+
+  # Measure the earliest and latest register arrival at each output as flat
+  # timing takes them, behind the driving cell on the routed net and under
+  # the derates. One lag per clock does not serve here, because the early
+  # paths see the smaller pin capacitances of the Liberty and the late ones
+  # the larger (with it, the eclk outputs read 2.6 ps optimistic for setup and
+  # hold at SS). The port delays are still held back, so that only register
+  # paths arrive at the outputs.
+  set arrivals {}
+  set sources {}
+  foreach mode $modes {
+    views_apply_cases $mode
+    sta::worst_slack_cmd max
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach side {min max} {
+        foreach edge {rise fall} {
+          set paths [$vertex path_iterator $edge $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock mark]} continue
+            if {[get_clocks -quiet $clock] eq ""} continue
+            if {![dict exists $sources $clock]} {
+              dict set sources $clock [lmap source [get_property [get_clocks $clock] sources] {get_full_name $source}]
+            }
+            set launch [expr {$mark eq "^" ? "rise" : "fall"}]
+            set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $launch]}]]
+            foreach source [dict get $sources $clock] {
+              set key [list $name $source $launch $edge $side]
+              if {![dict exists $arrivals $mode $key] || ($side eq "max" ? $time > [dict get $arrivals $mode $key] : $time < [dict get $arrivals $mode $key])} {
+                dict set arrivals $mode $key $time
+              }
+            }
+          }
+          $paths finish
+        }
+      }
+    }
+  }
+
   # Check that every output that registers reach has its clock arcs, because
   # write_timing_model drops them at an output that the last input port also
   # reaches through logic
@@ -411,39 +447,14 @@ if {$part in {SS TT FF}} {
     }
   }
 
-  # Put back the derates and port delays. scan_en is clocked on both clocks
-  # for the re-timing, because the functional constraints hold it and give it
-  # no delay.
-  foreach command [concat $derates $port_delays] {
+  # Put back the port delays. scan_en is clocked on both clocks for the
+  # re-timing, because the functional constraints hold it and give it no
+  # delay.
+  foreach command $port_delays {
     eval $command
   }
   set_input_delay 0 -clock eclk [get_ports scan_en]
   set_input_delay 0 -clock fclk -add_delay [get_ports scan_en]
-
-  # Measure how much later each clock tree reaches its registers behind the
-  # driving cell on the routed net than the model's tree does behind the same
-  # cell on its lumped pin. The driving cell sees the net's resistance, which
-  # the pin's capacitance does not carry, so the difference goes into every
-  # clock-to-output and clock tree arc. The driving cell only goes on the
-  # clock ports now, because write_timing_model would count it into every
-  # clock arc.
-  views_apply_cases func
-  set lags {}
-  set clock_drives {}
-  foreach clock [all_clocks] {
-    set name [sta::get_name $clock]
-    set port [get_ports [get_full_name [get_property $clock sources]]]
-    set net [get_nets [get_full_name $port]]
-    set load [sta::capacitance_sta_ui [$net capacitance [sta::cmd_scene] max]]
-    lassign [dict get $drive_tables cell_rise] slews loads rows
-    set drive [expr {[views_lookup $slews $loads $rows 0 $load] - [views_lookup $slews $loads $rows 0 0]}]
-    set ramp [mean_clock_arrival $name]
-    eval [concat set_driving_cell [lindex $drivers 0] [list $port]]
-    set lag [expr {[mean_clock_arrival $name] - $ramp - $drive}]
-    dict set lags [get_full_name $port] $lag
-    dict set clock_drives [get_full_name $port] $drive
-    puts [format "views: %s %s registers %.1f ps later behind the driving cell on the routed net than on the lumped pin" $part $name $lag]
-  }
 
   # Time every setup and hold arc again under the SDC's derates, because
   # write_timing_model characterizes with the derates set aside and the chip
@@ -495,8 +506,10 @@ if {$part in {SS TT FF}} {
   # takes them. An arc with no register check behind it (the bounds on
   # rail_ack and the raw resets) keeps the model's value. Set each
   # clock-to-output table to the measured latest arrival with no load, and
-  # give it an early copy set to the earliest. Every clock-to-output and clock
-  # tree arc takes its clock's lag from above.
+  # give it an early copy set to the earliest. Each arrival is taken out of
+  # the derate that the chip puts on the arc and loses the delay that the chip
+  # gives the clock port's driving cell into the lumped pin. Every clock tree
+  # arc takes its clock's lag from above.
   foreach mode $modes {
     set shifts {max {} min {}}
     set moves {}
@@ -558,10 +571,11 @@ if {$part in {SS TT FF}} {
             set key [list $pin $related $launch $rf]
             if {$launch ne "" && $rf ne "" && [dict exists $arrivals $mode [list {*}$key max]]} {
               set at_load [views_lookup {0 1} [lmap value [split $index ,] {string trim $value}] [list [split $values ,] [split $values ,]] 0 $load_outside]
-              set latest [expr {[dict get $arrivals $mode [list {*}$key max]] + [dict get $lags $related]}]
+              set clock_drive [dict get $clock_drives $related]
+              set latest [expr {[dict get $arrivals $mode [list {*}$key max]] / [dict get $cell_derates -late] - $clock_drive}]
               set earliest $latest
               if {[dict exists $arrivals $mode [list {*}$key min]]} {
-                set earliest [expr {[dict get $arrivals $mode [list {*}$key min]] + [dict get $lags $related]}]
+                set earliest [expr {[dict get $arrivals $mode [list {*}$key min]] / [dict get $cell_derates -early] - $clock_drive}]
               }
               set line "${indent}values(\"[join [lmap value [split $values ,] {format %.5f [expr {$value - $at_load + $latest}]}] ,]\");"
               set copy "${indent}values(\"[join [lmap value [split $values ,] {format %.5f [expr {$value - $at_load + $earliest}]}] ,]\");"

@@ -502,12 +502,82 @@ View less flat in ps, worst over the modes, before and after:
      - +0.8, +0.8
      - +0.7, +0.7
 
-The outputs keep the clock's one lag, so the ``eclk`` output groups still
-read 2.6 ps and the ``fclk`` ones 1.0 ps better through the view at SS
-(setup at the outputs needs about -6.4 ps and hold about -11.6 ps, against the
-lag's -8.9 ps). The 1.6 ps left at ``scan_in`` is the tile view's lumped clock
-pin, which probably also gives the 1.4 to 1.7 ps that the tile record finds
-at every tile pin. Neither was changed. TT was written but not compared, the
-abstract part was not written, and the "before" column is the comparison of
-the section above.
+The 1.6 ps left at ``scan_in`` is the tile view's lumped clock pin, which
+probably also gives the 1.4 to 1.7 ps that the tile record finds at every
+tile pin. It was not changed. TT was written but not compared, the abstract
+part was not written, and the "before" column is the comparison of the
+section above.
+
+Clock-to-output arcs
+--------------------
+
+The clock-to-output tables still took the clock's one lag, so the ``eclk``
+output groups read 2.6 ps and the ``fclk`` ones 1.0 ps better through the
+view at SS, for setup and hold alike. Early and late arrivals differ by more
+than the derates, because flat timing gives early paths the low end of each
+pin's capacitance range in the Liberty (the ``eclk`` port net is 21.59 fF
+early and 23.15 fF late), while the lumped pin has one value. Flat timing at
+``stim_ready`` (``func``, SS)::
+
+   late:   23.15  188.07   94.49   94.49 ^ eclk (in)      ... 749.07 data arrival time
+   early:  21.59  175.60   79.94   79.94 ^ eclk (in)      ... 645.84 data arrival time
+
+The table that gives those arrivals at the chip is 749.07 / 1.05 - 76.31 =
+637.09 ps for the late copy and 645.84 / 0.95 - 76.31 = 603.52 ps for the
+early one, where the lag gave 634.6 and 606.3 ps.
+
+``views.tcl`` now measures each output's latest and earliest register
+arrival in every mode as flat timing takes them, with the driving cell on
+the clock ports and the derates set, and writes each copy as that arrival
+taken out of the derate that the chip puts on it, less the chip's
+driving-cell delay into the lumped clock pin. This also covers outputs
+launched inside the tiles, whose clock pins sit behind root buffers of
+their own, and paths through an SRAM with its own derate. The lag now serves
+the clock tree arcs alone. In the SS, FF and TT files only the 806
+clock-to-output tables changed. The SS session::
+
+   views: SS func clock-to-output tables: 774, moved by -39.5 to 13.0 ps to the latest arrival, earliest 13.7 to 230.2 ps ahead
+
+and the comparison, view less flat in ps, worst over the modes, before and
+after (input groups unchanged, within 0.0 ps except ``scan_in`` setup above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``ahb_out``
+     - +1.0, 0.0
+     - +1.1, 0.0
+     - +0.3, 0.0
+     - +0.3, 0.0
+   * - ``trace_out``
+     - +1.0, 0.0
+     - +0.9, 0.0
+     - +0.4, 0.0
+     - +0.2, 0.0
+   * - ``stim_out``
+     - +2.6, 0.0
+     - +2.7, 0.0
+     - +0.7, 0.0
+     - +0.7, 0.0
+   * - ``resp_out``
+     - +2.6, 0.0
+     - +2.6, 0.0
+     - +0.8, 0.0
+     - +0.8, 0.0
+   * - ``scan_out``
+     - +2.6, +0.3
+     - +2.6, 0.0
+     - +0.8, +0.5
+     - +0.7, 0.0
+
+The ``scan_out`` figures left are ``shift`` paths launched inside
+``u_tile3``, timed through the tile's view in the view step. The dropped-arc
+case (``tests/cases/engine_view_dropped_arc.sh``) still stops the SS view as
+it must. TT was written and not compared, and the abstract part was not
+written.
 

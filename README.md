@@ -52,7 +52,7 @@ Release 1.0 is not made. The previous build passed both release runs (the tile w
 - ECO rounds on a database that earlier ECO rounds routed stop the resizer with `RSZ-0074` (no global route tree for a net) on a few nets; the round routes such a net anew and goes on when it repeats. The previous closing round met it on net `_07557_` in its last slew repair; sign-off found no slew or capacitance violation.
 - Each ECO round routes over the whole die (1.3 to 2.7 hours). Routing the touched nets alone, with the others held as special wires, took 15 minutes on the previous closing round and passed LVS, but sign-off's DRC found nine corner-to-corner spacing markers between new and held wires (M2.S.6, M3.S.6), because the router does not check that rule against special wires. A check with every net regular after each round, and a reroute of the nets in its markers, passed sign-off's DRC and LVS after six rounds, but took about 60 minutes against 75 for the whole die, so it is not landed ([record](runs/engine/eco_incremental_route.rst)).
 - Engine setup at SS was +3.4 ps on one input path in the previous build, `stim_valid` through five half adders of the skid buffer's count, behind the 450 ps stimulus budget. `repair_timing` finds no move there (`RSZ-0075`); the closing round upsizes the path's cells.
-- Engine views against flat timing (`tests/engine_abstract`): the check arcs now hold the capture clock's own early or late arrival (they took one mean lag per clock, which read `scan_in` setup 5.5 ps better than flat at SS), and the comparison passes on the previous build's final layout, every group within 2.7 ps ([record](runs/engine/views_against_flat.rst)); it has not yet run on the rebuild's views. The output groups keep the one lag (+2.6 ps for `eclk` at SS), and the tile views read setup into the tiles 1.4 to 1.7 ps better than flat ([record](runs/tile/views_against_flat.rst)). The tile's early views (`flow/tile/early_views.tcl`, used by CI only) still take single values at an ideal edge.
+- Engine views against flat timing (`tests/engine_abstract`): the check arcs now hold the capture clock's own early or late arrival (they took one mean lag per clock, which read `scan_in` setup 5.5 ps better than flat at SS), and the clock-to-output tables each output's own early and late arrival; the comparison passes on the previous build's final layout, every group within 1.8 ps ([record](runs/engine/views_against_flat.rst)); it has not yet run on the rebuild's views. The tile views read setup into the tiles 1.4 to 1.7 ps better than flat ([record](runs/tile/views_against_flat.rst)). The tile's early views (`flow/tile/early_views.tcl`, used by CI only) still take single values at an ideal edge.
 - The raw `frst_n` reaches the address-phase valid flag's capture enable; it is a crossing of scheme `other`, argued and exercised by bench `fabric_release`, but zero-delay simulation never shows metastability.
 - The four-state run on the final netlist is zero-delay and has no `erst_n` sweep, unlike the RTL run. Its check of `scan_out` in reset covers the tile chains' outputs `scan_out[15:0]` only, as the interface table defines them.
 - Engine mutant `sle_sequencer.sv:438 outstanding_dropped[0]` (line 436 before commit 1bdecfc) stuck at 1 is now proved equivalent at the response port (`tests/mutant_equivalence`, proof `response_credit`) under the slave's busy rule, but `signoff` still counts it as a survivor; the proof leaves `resp_data` outside valid cycles uncompared and argues, without proof, that the tile snapshot holds still through a response.
