@@ -126,10 +126,28 @@ have. The placement and clock tree repairs ran clean with the kept nets, so
 they keep both moves. The engine's stages from the floorplan on ran again in
 the checkout of 79f5ed7; synthesis and insertion were up to date.
 
+Route stage
+-----------
+
+The first route of 79f5ed7 ended with its session in the detailed route's
+second iteration. ``make -j2 signoff`` was started again at 9e2d082, whose
+changes after 79f5ed7 are records and the README, and the clone was later
+moved to ab45fc2, whose further changes are in the view step, not an input
+of any stage up to the final layout. It reported synthesis to the
+clock tree up to date, and ran the route stage anew in 9,661 s. The tile's
+sign-off, which the make target runs each time, gave SIGNOFF PASS again with
+``--record``. The route stage's summary, against the previous build's::
+
+   == route wns_SS_ps=-5.5 hold_SS_ps=10.9 wns_FF_ps=229.7 hold_FF_ps=-3.9 tns_ps=-5.5 cells=125375 area_um2=60465.8 util_pct=69.3 overflow=0 drc=0
+   == route wns_SS_ps=-5.7 hold_SS_ps=2.7 wns_FF_ps=201.4 hold_FF_ps=-4.1 tns_ps=-6.4 cells=124331 area_um2=60427.7 util_pct=69.3 overflow=0 drc=0
+
+The detailed route took 2 h 21 min on 12 threads and left no violation
+after thirteen iterations.
+
 Not yet run
 -----------
 
-At this record's commit the engine's detailed route is running. The ECO
+At this record's commit the first ECO round is running. The other ECO
 rounds, the final stage, the engine's sign-off, the own checks, the views
 and both release runs are still to come, and ``make`` will go on from the
 stage stamps in the same build folder.
