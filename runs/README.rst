@@ -287,13 +287,22 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 3,028 um2
      - ``rebuild.rst``
    * - engine, rebuild, synthesis at c1053dd, floorplan on at 79f5ed7 (12 threads)
-     - clock tree; detailed route running at landing (the route stage of c1053dd stopped with ODB-0373)
+     - clock tree (the route stage of c1053dd stopped with ODB-0373)
      - +9.8 ps
      - 0
      - +9.7 ps
      - not run
      - not run
      - 60,373 um2 (with tiles)
+     - ``rebuild.rst``
+   * - engine, rebuild, route stage of 79f5ed7 run again at 9e2d082 (12 threads)
+     - detailed route; first ECO round routing (fourth attempt, DRT-1231) at landing
+     - -5.5 ps
+     - -5.5 ps
+     - -3.9 ps
+     - 0
+     - 0
+     - 60,466 um2 (with tiles)
      - ``rebuild.rst``
 
 ``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the closing ECO round of the clean-checkout build).

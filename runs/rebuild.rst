@@ -144,10 +144,39 @@ sign-off, which the make target runs each time, gave SIGNOFF PASS again with
 The detailed route took 2 h 21 min on 12 threads and left no violation
 after thirteen iterations.
 
+First ECO round
+---------------
+
+The first ECO round's repair inserted 340 hold buffers and resized 13 cells,
+and left 824 nets to route again::
+
+   eco: 448 eclk port registers, 1 more than 40.0 ps late
+   [INFO RSZ-0032] Inserted 340 hold buffers.
+   eco: 824 nets to route again
+
+Its detailed route stopped three times on ``DRT-1231``, each time on a pin
+of an untouched net beside the patch, after 10 to 70 minutes, and
+``eco.sh`` freed that net and started again::
+
+   u_bridge.u_engine_reset_eclk.sync_out$_DFF_P_/SE
+   u_pair7/rec_data\[0\]$_SDFF_PN0_/D
+   u_pair7/rec_data\[97\]$_SDFF_PN0_/SE
+
+The previous build's first round met it once. The first instance abuts a new
+hold buffer, the other two stand 3.2 and 3.8 um from the nearest new or
+resized cell. To find such pins before routing, ``pin_access`` was run alone
+on the round's placed database (10 minutes on 2 threads), and every
+instance pin on a signal net was asked for its preferred access points. Only
+4,008 pins of the SRAMs and tiles have none, and the three pins above have
+them, so this check does not predict the stop, and the flow still retries.
+Each stop costs up to an hour of routing, and ``eco.sh`` gives up after five
+attempts.
+
 Not yet run
 -----------
 
-At this record's commit the first ECO round is running. The other ECO
+At this record's commit the first ECO round's fourth routing attempt is
+running. The other ECO
 rounds, the final stage, the engine's sign-off, the own checks, the views
 and both release runs are still to come, and ``make`` will go on from the
 stage stamps in the same build folder.

@@ -8,7 +8,7 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engi
 
 **Status: the current RTL and flow are not yet signed off at the engine level; a clean-checkout rebuild is in progress.** A formal proof written for the last surviving engine mutant found a fault in the sequencer: an ABORT taken in the settle phase's marker cycle left the marker's pass end running, so that a stop decision acted with no step running, set `CONVERGED` beside `ABORTED` and could send a whole response. Commit 1bdecfc fixes it, and the bench test `abort` now sweeps an ABORT over that cycle ([record](runs/verification.rst)). Commits b91ca39 to 79f5ed7 changed the flow at the causes of the previous build's open items: no repair on the nets between the tile outputs and their isolation clamps (UPF miss), the tile's check arcs as tables over the data edge with an edge limit at each tile input (the `scan_in` view was 79 ps optimistic, and five cells behind tile pins took edges over the kit's 320 ps limit), a clock driver copied at most once in the ECO rounds, and one ECO script for every round.
 
-The rebuild runs as one `make -j2 signoff` in a fresh clone with an empty `build/` link. Its tile stages ran from commit 8b0c494 and their inputs are unchanged at c1053dd, so `make` reused them; the tile's views and its sign-off ran at b91ca39 and again at c1053dd, and the tile gave **SIGNOFF PASS** with 28 checks (outline goal included). The engine's synthesis ran at c1053dd and its stages from the floorplan on run in the checkout of 79f5ed7, after the route stage of c1053dd stopped on a net that the UPF fix keeps from repair ([record](runs/rebuild.rst)); at this landing its detailed route is running, and the ECO rounds, final stage, sign-off, own checks and release runs are still to come. On this machine the engine's detailed route takes about 2.9 hours and each ECO round 1.3 to 2.7 hours, so the rebuild continues from its stage stamps in the next session.
+The rebuild runs as one `make -j2 signoff` in a fresh clone with an empty `build/` link. Its tile stages ran from commit 8b0c494 and their inputs are unchanged at c1053dd, so `make` reused them; the tile's views and its sign-off ran at b91ca39 and again at c1053dd, and the tile gave **SIGNOFF PASS** with 28 checks (outline goal included). The engine's synthesis ran at c1053dd and its stages from the floorplan on run in the checkout of 79f5ed7, after the route stage of c1053dd stopped on a net that the UPF fix keeps from repair ([record](runs/rebuild.rst)). Its route stage, run again at 9e2d082 after the first one ended with its session, gave no DRC violation with setup -5.5 ps at SS and hold -3.9 ps at FF before the ECO rounds. At this landing the first ECO round is routing its patch for the fourth time, because the router stopped three times on a pin without an access point (`DRT-1231`) next to the patch; the other ECO rounds, final stage, sign-off, own checks and release runs are still to come. On this machine the engine's route stage takes about 2.7 hours and each ECO round 1.3 hours or more, so the rebuild continues from its stage stamps in the next session.
 
 The engine figures below are from the previous build (clean checkout of bc127e5, closing round from the flow of 478d2d5), whose engine gave SIGNOFF PASS with 29 checks and passed its release run. That build has the RTL before 1bdecfc and the two hold buffers ahead of tile clamps, so it stands for the current design only as a reference until the rebuild's sign-off replaces it.
 
@@ -50,6 +50,7 @@ Release 1.0 is not made. The previous build passed both release runs (the tile w
 - The UPF check (`tests/upf`) failed on the previous build's final layout: the route stage's hold repair put a buffer on the tile output `seq_changed` of `u_tile2` and of `u_tile6` ahead of its isolation clamp. Every engine stage now marks the 344 nets from tile outputs to clamps `dont_touch` (`flow/engine/setup.tcl`, seen in the rebuild's placement log: "344 tile output nets kept from repair"); the check has not yet run on a layout built that way.
 - The second ECO round of the previous build copied a clock driver that the first round's copy made, and the copy's leaves came about 60 ps late, which left five scan paths 9.2 ps short of hold at FF. `flow/engine/eco.tcl` now copies a driver only once. The rule has not yet acted in a build: on a trial on the previous build's second round no trunk net was over the copy threshold.
 - ECO rounds on a database that earlier ECO rounds routed stop the resizer with `RSZ-0074` (no global route tree for a net) on a few nets; the round routes such a net anew and goes on when it repeats. The previous closing round met it on net `_07557_` in its last slew repair; sign-off found no slew or capacitance violation.
+- An ECO round's detailed route can stop on `DRT-1231` (a pin without an access point) on an untouched net beside the patch, after up to an hour; `eco.sh` frees that net and routes again, at most five times. The rebuild's first round stopped three times. A run of `pin_access` alone on the placed database gave those pins access points, so no check ahead of routing finds them yet ([record](runs/rebuild.rst)).
 - Each ECO round routes over the whole die (1.3 to 2.7 hours). Routing the touched nets alone, with the others held as special wires, took 15 minutes on the previous closing round and passed LVS, but sign-off's DRC found nine corner-to-corner spacing markers between new and held wires (M2.S.6, M3.S.6), because the router does not check that rule against special wires. A check with every net regular after each round, and a reroute of the nets in its markers, passed sign-off's DRC and LVS after six rounds, but took about 60 minutes against 75 for the whole die, so it is not landed ([record](runs/engine/eco_incremental_route.rst)).
 - Engine setup at SS was +3.4 ps on one input path in the previous build, `stim_valid` through five half adders of the skid buffer's count, behind the 450 ps stimulus budget. `repair_timing` finds no move there (`RSZ-0075`); the closing round upsizes the path's cells.
 - Engine views against flat timing (`tests/engine_abstract`): the check arcs now hold the capture clock's own early or late arrival (they took one mean lag per clock, which read `scan_in` setup 5.5 ps better than flat at SS), and the clock-to-output tables each output's own early and late arrival; the comparison passes on the previous build's final layout, every group within 1.8 ps ([record](runs/engine/views_against_flat.rst)); it has not yet run on the rebuild's views. The tile views read setup into the tiles 1.4 to 1.7 ps better than flat ([record](runs/tile/views_against_flat.rst)). The tile's early views (`flow/tile/early_views.tcl`, used by CI only) still take single values at an ideal edge.
