@@ -433,7 +433,7 @@ A fabric reset alone leaves a running step to finish. A START that got OKAY befo
 Engine reset
 ~~~~~~~~~~~~
 
-The stimulus and response ports are forced idle by the synchronized engine reset one edge before the logic behind them enters it, and are released one edge after that logic leaves it, so they change only on an ``eclk`` edge. When ``erst_n`` falls, ``stim_ready`` and ``resp_valid`` go low at E3. The last beat can be transferred at E3, and the engine drops it when its logic enters reset at E4. At E4 the sequencer, the registers and ``rail_req`` take their reset values, isolation is already on from the pin, and the tile reset is asserted. When ``erst_n`` rises, the engine's registers keep their reset values up to E3, and E4 is the first edge at which they can change. ``stim_ready`` and ``resp_valid`` stay low after it, because no step is running.
+The stimulus and response ports are forced idle by the synchronized engine reset one edge before the logic behind them enters it, and are released one edge after that logic leaves it, so they change only on an ``eclk`` edge. When ``erst_n`` falls, ``stim_ready`` and ``resp_valid`` go low at E3. The last beat can be transferred at E3, and the engine drops it when its logic enters reset at E4. The isolation clamps close on the raw pin, so a beat read from a tile after ``erst_n`` falls carries 0 in place of the tile's values, and a beat transferred between the fall and E3 can be such a beat. You must therefore discard a response that an engine reset cuts short, beats already taken included. At E4 the sequencer, the registers and ``rail_req`` take their reset values, isolation is already on from the pin, and the tile reset is asserted. When ``erst_n`` rises, the engine's registers keep their reset values up to E3, and E4 is the first edge at which they can change. ``stim_ready`` and ``resp_valid`` stay low after it, because no step is running.
 
 The host path stays up during an engine reset. The slave answers every transfer as usual and never holds the bus longer than it takes the queue to drain, every graph write that gets OKAY lands in the SRAMs (which stay on ``VDD``), and a graph read returns the record. An engine reset causes no ERROR of its own, and a read that is waiting when it comes is answered.
 

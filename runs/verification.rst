@@ -111,7 +111,7 @@ Surviving engine mutant
 
 The engine's mutant run leaves one survivor: ``sle_sequencer.sv`` line 436 (438 from commit 1bdecfc on), ``outstanding_dropped[0]`` stuck at 1, so that every response beat taken leaves an odd credit count. The count is read only by the issue condition (``outstanding_q[3]``) and by itself. No ``STATUS`` bit, trace output, step end or park condition reads it, and it is cleared at the start of every response and on a rail fault, so the odd count that the mutant leaves after a response is never seen.
 
-Within a response the sequencer issues a beat in every cycle from the first, and a beat can be taken 6 cycles after its issue, so both counts are 6 at the first take. If that take comes with an issue, the mutant's count becomes 7 with 6 beats outstanding, and while beats remain it stays at 7 or 8, one above the beats outstanding. The mutant therefore allows 7 beats outstanding where the sequencer allows 8, and it holds back a beat in a cycle in which the sequencer issues its eighth. Seven beats cover the 6-cycle loop, so the response queue never runs dry where the sequencer's would not, and ``resp_valid`` is the same in every cycle. Both queues hold the same beats in the same order and are popped in the same cycles, so every transferred beat is the same beat. The mutant reads that beat's tile export later, from the tile's snapshot, which loads only at a pass end while the tile's stop register is low (or in a tile reset, which cancels the response) and therefore holds still through the response.
+Within a response the sequencer issues a beat in every cycle from the first, and a beat can be taken 6 cycles after its issue, so both counts are 6 at the first take. If that take comes with an issue, the mutant's count becomes 7 with 6 beats outstanding, and while beats remain it stays at 7 or 8, one above the beats outstanding. The mutant therefore allows 7 beats outstanding where the sequencer allows 8, and it holds back a beat in a cycle in which the sequencer issues its eighth. Seven beats cover the 6-cycle loop, so the response queue never runs dry where the sequencer's would not, and ``resp_valid`` is the same in every cycle. Both queues hold the same beats in the same order and are popped in the same cycles, so every transferred beat is the same beat. The mutant reads that beat's tile export later, but the export comes from the tile's snapshot, which holds still through the response, as the two snapshot proofs below show.
 
 ``tests/mutant_equivalence/response_credit.sv`` checks this on the sequencer, the crossbar and the response FIFO as the engine connects them. Beside them it counts credits, issued beats, beats in flight and queue fill twice, once with the sequencer's rule and once with the mutant's, and asserts that the first copy equals the RTL registers in every cycle, so the copies differ only in the mutated bit. The claim is that the second copy's queue shows valid in exactly the cycles in which ``resp_valid`` is high. Besides the modelled issue and queue state, the mutated count reaches only the beat selects (``export_beat_q`` and ``resp_tile_q``), which carry data, and every other register sees it only through the taken beats, so every other output follows. The helper invariants tie the step state to the pass-end delay line and the credit count to the beats in flight, pin the issue ramp before the first take, and require that for each k from 0 to 5 the mutant's queue has as many beats due within k cycles as the sequencer's, counted up to k + 1. These assumptions are made:
 
@@ -139,7 +139,35 @@ Every other input is free in every step, and register writes are not held to the
 
 The bad case ``tests/cases/mutant_equivalence_response_credit_six.sv`` lets the second copy issue only while fewer than six beats are outstanding, as ``bench_response_credit_short.patch`` does in the RTL. In its counterexample a 7-beat response runs with ``resp_ready`` high, the second copy issues its seventh beat a cycle late, and its queue is empty when the last beat is due. The whole ``run.sh`` passes in 12 min 24 s, with the three tile proofs unchanged. The figures are from the RTL of commit 1bdecfc.
 
-Two things are not covered. In cycles with ``resp_valid`` low, ``resp_data`` shows stale queue entries, which the interface leaves undefined, and the proof does not compare them. The stillness of the tile snapshot through a response is argued from the tile RTL above, not proved. ``signoff``'s mutant run still counts the mutant as a survivor, and its bar passes with it.
+Two more proofs show that the snapshot holds still. ``tests/mutant_equivalence/export_snapshot.sv`` checks the tile alone. The snapshot's clock gate opens only in a tile reset or for a pass end at the write stage with the stop register low, and the proof states this on the tile pins. An exported entry (slots 32 to 63) can change from cycle t to cycle t + 1 only if ``rst_n`` was low in cycle t - 1, or ``seq_stop`` was low in cycle t - 1 and ``seq_pass_end`` was high in cycle t - 3. The proof also asserts that in cycle t ``xb_export`` is the beat that ``seq_export_beat`` selected in cycle t - 2, read from the entries of cycle t - 1, or 0 when ``rst_n`` was low in cycle t - 2, so nothing else reaches the export pin. The only assumption is that ``scan_en`` is low, because scan shift opens every clock gate. There is no reset assumption, so both claims hold from any state.
+
+``tests/mutant_equivalence/response_snapshot.sv`` checks the sequencer, the crossbar, the response FIFO and one SRAM pair, connected as in the engine. Every pair takes the same sequencer outputs and reset, so one pair stands for all eight. The claim is that in every cycle of the response phase, from the cycle after the stop decision to the one in which the last beat is taken, the tile reset is off, ``seq_stop`` is high and isolation is off. On the same pin history as the tile proof, it also asserts that no tile may load its snapshot in the cycle after each such cycle. The exported entries therefore hold from the second cycle of the response phase until two cycles after the last take. A beat is read from the export pin four cycles after its issue, and ``response_credit`` shows that neither the sequencer nor the mutant has a beat outstanding outside the response phase, so every read of a response in either design sees the same entries. The assumptions are the reset and ``scan_en`` rules of ``response_credit``, without its rule on step register writes, and one more:
+
+* no CTRL write carries START and PARK together, because the slave takes one command per write. The sequencer alone would take both, and the step would then run with the tile reset asserted.
+
+The helper invariants tie the tile reset and isolation to the power state, and a running step or a waiting PARK to the tiles being on. The cover shows a pass end reaching the tile pins during a response. That takes a pass shorter than the 10-word minimum, which the free register writes allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``run.sh``, ``export_snapshot`` prove
+     - pass, 35 s
+   * - ``run.sh``, ``export_snapshot`` cover
+     - after a tile reset, a pass end loads the snapshot (step 17), and a stop that rises after a pass end has entered the tile holds off its load (step 15), 36 s
+   * - ``run.sh``, ``response_snapshot`` prove and bmc
+     - pass, and no counterexample to step 140, 6 s
+   * - ``run.sh``, ``response_snapshot`` reach
+     - a pass end reaches the tile pins during a response, step 83, 10 s
+   * - ``run.sh --bad export_snapshot_stop_pin``
+     - fails: the base case breaks the load claim at step 7
+   * - ``run.sh --bad response_snapshot_past_end``
+     - fails: bmc finds a counterexample at step 85
+
+The bad case ``tests/cases/mutant_equivalence_export_snapshot_stop_pin.sv`` takes the stop pin of the load cycle in place of the stop register, which follows the pin a cycle later. ``tests/cases/mutant_equivalence_response_snapshot_past_end.sv`` claims the tile pins one cycle past the response phase. In its counterexample the engine reset and a rail fault both come in the first cycle of a response, and the tile reset is asserted in the next. With both proofs the whole ``run.sh`` passes in 12 min 7 s, on the same RTL.
+
+Two things are not covered. In cycles with ``resp_valid`` low, ``resp_data`` shows stale queue entries, which the interface leaves undefined, and the proof does not compare them. The snapshot proofs also end at the tile's export pin. The export then passes the isolation clamps, which close as soon as ``erst_n`` falls, while ``resp_valid`` stays up until E3 (see the interface specification, Engine reset). A beat that the crossbar reads at E1 therefore carries 0 and can still be taken at E3. The mutant reads some beats a cycle or more after the sequencer does, so a beat that the sequencer read before the fall and the mutant read at E1 would reach the host with different data. The sequencer itself can send such a zero beat when it reads a beat at E1 with its queue empty. The interface specification (Engine reset) therefore says that beats transferred after the fall can carry 0 and that you must discard a response that an engine reset cuts short, so the two designs differ only in data that the host discards. No proof covers this case. The bench test ``engine_reset_ports`` takes response beats across an ``erst_n`` fall and compares them with the model, and in its five response cases every such beat matched, so none of them reaches a beat read after the fall, and the mutant survives it. ``signoff``'s mutant run still counts the mutant as a survivor, and its bar passes with it.
 
 The first version of the proof needed a fourth assumption, that no ABORT is taken in the marker cycle (the last settle cycle), because of a fault in the sequencer. Such an ABORT ended the step, but the marker still set ``s0_end_q``, and 10 cycles later the stop decision acted with no step running. ``CONVERGED`` or ``LIMIT`` was then set beside ``ABORTED``, ``PASSES`` read 1, and with ``RESP_BEATS`` not 0 a whole response was sent while ``RUNNING`` read 0. The bench test ``abort`` now ends with a sweep that writes ABORT with 7 of 8 stimulus beats taken and offers the last beat 0 to 39 cycles later. On the RTL before commit 1bdecfc it failed::
 

@@ -12,7 +12,8 @@ while [[ $# -gt 0 ]]; do
 done
 
 here=tests/mutant_equivalence
-out=build/own/mutant_equivalence
+base=$(realpath -m -s "${MUTANT_EQUIVALENCE_OUT_DIR:-build/own/mutant_equivalence}")
+out=$base
 mkdir -p "$out"
 
 for tool in sby yosys yosys-smtbmc yices-smt2 yosys-abc python3; do
@@ -40,14 +41,14 @@ for level in tile engine; do
 done
 
 # Each proof runs on the original RTL; a deliberate bad case replaces them
-proofs=(group0_select reset_differs decay_input response_credit)
+proofs=(group0_select reset_differs decay_input response_credit export_snapshot response_snapshot)
 if [[ -n $bad ]]; then
   case_file=tests/cases/mutant_equivalence_$bad.sv
   if [[ ! -f $case_file ]]; then
     echo "mutant-equivalence: FAIL: $case_file is missing"
     exit 1
   fi
-  out=build/own/mutant_equivalence/bad_$bad
+  out=$base/bad_$bad
   rm -rf "$out"
   mkdir -p "$out"
   cp "$case_file" "$out/$bad.sv"
@@ -56,23 +57,23 @@ fi
 
 failed=0
 for proof in "${proofs[@]}"; do
-  source_file=$here/$proof.sv
+  source_file=$PWD/$here/$proof.sv
   if [[ -n $bad ]]; then
     source_file=$out/$bad.sv
   fi
 
   # The engine proofs check the sequencer and its response path
   case $proof in
-    response_credit*) level=engine ;;
+    response_*) level=engine ;;
     *) level=tile ;;
   esac
 
   if [[ $level == tile ]]; then
-    sources="${rtl[tile]} $PWD/$here/clock_gate_model.sv $PWD/$here/tile_environment.sv $PWD/$source_file"
+    sources="${rtl[tile]} $PWD/$here/clock_gate_model.sv $PWD/$here/tile_environment.sv $source_file"
     clock_top=clock_source
     tasks=(prove cover)
   else
-    sources="${rtl[engine]} $PWD/$here/clock_gate_model.sv $PWD/$source_file"
+    sources="${rtl[engine]} $PWD/$here/clock_gate_model.sv $PWD/$here/sram_macro_model.sv $source_file"
     clock_top=sequencer_clock_source
     tasks=(prove bmc reach)
   fi
