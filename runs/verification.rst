@@ -242,6 +242,23 @@ A deliberate bad case, ``tests/cases/four_state_sweep_crossbar_reset.patch``, gi
 
 The two older bad cases still fail the isolation run. With ``four_state_clamp_enable.patch``, which takes the raw ``erst_n`` out of the clamp enable, the sweep run passes, because the synchronized reset also clears what the open clamps let through in the few cycles before the isolation register turns on. Only the power-up isolation run needs the raw pin in the enable. With ``four_state_clamp_bypass.patch`` the sweep run fails 105 of 360 runs, all in the passes scene, because the changed flag no longer passes the clamps, no register takes the unknown injected at the clamps, and a run whose injection reaches no register counts as a failure.
 
+The same sweep also runs on the engine's final netlist, in the netlist part of ``run.sh`` (so ``--netlist-only`` and ``--bad-netlist`` run it too), with the Liberty cell models, the tiles stubbed and zero delay. In the netlist the 344 clamps are four cell types (285 AND2x2 RVT, 35 AND2x2 LVT, 17 AND2x4 LVT, 7 AND2x4 RVT), so a hook on one cell model would miss some and hit other gates. ``netlist_flops.py clamps`` finds them by their RTL names and writes a ``force`` and ``release`` of each clamp's output net, and it fails unless it finds exactly 344. Each run also fails unless all 344 clamp outputs went unknown. To keep the netlist sweep near 10 minutes at 3 jobs, it takes 135 of the 360 cases: every scene at pass position 7, at cycles -4 to 4 and phases 50, 500 and 950 ps (81 runs), and the other nine pass positions at cycles -1 to 1 and phases 50 and 950 ps (54 runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Netlist sweep
+     - Time at 3 jobs
+   * - the previous build's final netlist
+     - 135 of 135 pass, 985 flop outputs unknown during a reset at least once
+     - 599 s
+   * - the same, with ``tests/cases/four_state_netlist_crossbar_reset.py``
+     - 135 of 135 fail, with crossbar registers unknown after the reset (for example ``u_crossbar.g_dest[0].cross_q[0]``), two bus faults and extra response beats
+     - 2,749 s
+
+The bad case moves the 43 gates that bring the synchronized engine reset to the crossbar's registers onto the fabric reset, as the RTL patch above does. Two of those gates are shared, so it also takes the engine reset from 383 registers of the response FIFO, the sequencer and the stimulus skid buffer. The netlist run alone passes it, because both resets are low at power-up. The count of 985 is per flop output pin and cannot be compared with the RTL's 102 register wires. As on the RTL, the netlist sweep does not catch a clamp fault: ``--bad-netlist clamp_bypass`` passed every sweep run in a trial with 162 cases, and only the netlist run fails on it. The rebuild's netlist has not yet been swept.
+
 The sweep injects unknowns only at the tile outputs and the clamps. It does not model a metastable reset synchronizer, and the ``fclk`` phase of the ``erst_n`` edge is the same in every run.
 
 Directed cases from the third review

@@ -80,6 +80,7 @@ module reset_sweep_tb;
   int bus_faults = 0;
   int beats = 0;
   int trace_edges = 0;
+  bit clamps_hooked = 1'b1;
   string reset_names[$];
 
   function automatic void note_reset_name(string name);
@@ -110,6 +111,21 @@ module reset_sweep_tb;
   endfunction
 
   `include "top_flops.svh"
+
+`ifdef NETLIST
+  // The netlist's clamps share their Liberty models with every other AND
+  // gate, so their output nets are forced by name instead.
+  `include "clamp_hooks.svh"
+
+  int clamps_unknown = 0;
+
+  // count the forced clamps once they have settled
+  always @(posedge clamp_unknown) begin
+    #0.01;
+    clamps_unknown = count_unknown_clamps();
+    $display("four-state: %0t ps: %0d of %0d clamp outputs unknown", $time, clamps_unknown, CLAMP_OUTPUTS);
+  end
+`endif
 
   // count fclk edges once the reset has ended
   always @(posedge fclk) begin
@@ -280,6 +296,11 @@ module reset_sweep_tb;
         #(4.0 + phase + RESET_NS);
         erst_n = 1'b1;
         in_reset = 1'b0;
+`ifdef NETLIST
+        foreach (flop_seen[index]) begin
+          flop_seen[index] = 1'b0;
+        end
+`endif
         judged = 1'b1;
         $display("four-state: %0t ps: erst_n rises", $time);
       end
@@ -355,8 +376,14 @@ module reset_sweep_tb;
     $display("four-state: %0d samples after the reset, %0d unknown outputs, %0d unknown flop samples, %0d bus faults, %0d of %0d response beats",
       samples, output_faults, flop_faults, bus_faults, beats, RECOVERY_BEATS);
     $display("SWEEP UNKNOWN_IN_RESET %0d", reset_names.size());
+`ifdef NETLIST
+    clamps_hooked = clamps_unknown == CLAMP_OUTPUTS;
+    if (!clamps_hooked) begin
+      $display("four-state: the clamp hook reached %0d of %0d clamp outputs", clamps_unknown, CLAMP_OUTPUTS);
+    end
+`endif
     if (samples > 0 && output_faults == 0 && flop_faults == 0 && bus_faults == 0 && beats == RECOVERY_BEATS
-        && reset_names.size() > 0) begin
+        && reset_names.size() > 0 && clamps_hooked) begin
       $display("FOUR-STATE PASS");
     end else begin
       $display("FOUR-STATE FAIL");

@@ -104,6 +104,65 @@ simulate() {
   fi
 }
 
+# Run one sweep case and print its result line
+sweep_case() {
+  local name=$1 work=$2 count=$3 index=$4 scene=$5 position=$6 offset=$7 phase=$8
+  local log=$work/sweep_${scene}_${position}_${offset}_${phase}.log
+  local label="$name $index/$count $scene position $position cycle $offset phase $phase ps"
+  timeout 300 vvp -n "$work/sweep.vvp" +scene="$scene" +pass_wait=$((90 + position)) +offset="$offset" \
+    +phase_ps="$phase" > "$log" 2>&1 || true
+  local unknown
+  unknown=$(sed -n 's/^SWEEP UNKNOWN_IN_RESET //p' "$log")
+  if tail -n 3 "$log" | grep -q "^FOUR-STATE PASS"; then
+    echo "four-state: $label: PASS, ${unknown:-?} register wires unknown during the reset"
+  else
+    touch "$log.failed"
+    echo "four-state: $label: FAIL, log in $log"
+    grep "^four-state:" "$log" | head -12 | sed 's/^/  /' || true
+  fi
+}
+
+# Compile the sweep bench and run the cases listed in cases
+sweep() {
+  local name=$1 work=$2
+  shift 2
+  local parallel=${FOUR_STATE_JOBS:-2}
+  echo "four-state: $name run, ${#cases[@]} runs, $parallel at a time"
+  if ! iverilog -g2012 -DRESET_SWEEP -I "$work" -o "$work/sweep.vvp" -s reset_sweep_tb "$@" \
+      > "$work/sweep.compile.log" 2>&1; then
+    grep -v "sorry: constant selects" "$work/sweep.compile.log" | head -20
+    echo "four-state: FAIL: $name run does not compile"
+    failed=1
+    return
+  fi
+  rm -f "$work"/sweep_*.log "$work"/sweep_*.log.failed
+  local start=$SECONDS index=0 entry
+  for entry in "${cases[@]}"; do
+    index=$((index + 1))
+    while [[ $(jobs -rp | wc -l) -ge $parallel ]]; do
+      wait -n || true
+    done
+    sweep_case "$name" "$work" ${#cases[@]} $index $entry &
+  done
+  wait
+
+  # count the runs and list every register that an injected unknown reached
+  local logs sweep_failed
+  logs=$(find "$work" -maxdepth 1 -name 'sweep_*.log' | wc -l)
+  sweep_failed=$(find "$work" -maxdepth 1 -name 'sweep_*.log.failed' | wc -l)
+  cat "$work"/sweep_*.log | sed -n 's/^SWEEP WIRE //p' | sort -u > "$work/sweep_wires.txt"
+  echo "four-state: $name: $(wc -l < "$work/sweep_wires.txt") top register wires went unknown during a reset, list in $work/sweep_wires.txt"
+  if [[ $logs -ne ${#cases[@]} ]]; then
+    echo "four-state: $name run FAIL, $logs logs for ${#cases[@]} runs"
+    failed=1
+  elif [[ $sweep_failed -eq 0 ]]; then
+    echo "four-state: $name run PASS, ${#cases[@]} runs ($((SECONDS - start)) s)"
+  else
+    echo "four-state: $name run FAIL, $sweep_failed of ${#cases[@]} runs ($((SECONDS - start)) s)"
+    failed=1
+  fi
+}
+
 # Simulate the engine netlist with the tiles stubbed and isolation on
 netlist_run() {
   local work=$out/netlist netlist=$engine_netlist
@@ -162,6 +221,32 @@ netlist_run() {
 
   simulate netlist "$work" 3600 -DISOLATION -DNETLIST "$work/liberty_models.v" "$work/icg_models.v" tb/fakeram7_128x64.sv \
     "$here/sle_tile_stub.sv" rtl/sle_pkg.sv "$netlist" "$here/four_state_tb.sv"
+
+  # Hook the 344 clamp outputs by name (eight tiles of 43)
+  if ! python3 "$here/netlist_flops.py" clamps "$netlist" sle_engine "$work/clamp_hooks.svh" 344 \
+      "$work/liberty_models.v" "$work/icg_models.v"; then
+    failed=1
+    return
+  fi
+
+  # Cover each scene at every offset in cycle 7, the other pass cycles at offsets -1 to 1
+  cases=()
+  for scene in passes status response; do
+    for offset in -4 -3 -2 -1 0 1 2 3 4; do
+      for phase in 50 500 950; do
+        cases+=("$scene 7 $offset $phase")
+      done
+    done
+  done
+  for position in 0 1 2 3 4 5 6 8 9; do
+    for offset in -1 0 1; do
+      for phase in 50 950; do
+        cases+=("passes $position $offset $phase")
+      done
+    done
+  done
+  sweep "netlist sweep" "$work" -DNETLIST "$work/liberty_models.v" "$work/icg_models.v" tb/fakeram7_128x64.sv \
+    "$here/sle_tile_stub.sv" rtl/sle_pkg.sv "$netlist" "$here/reset_sweep_tb.sv"
 }
 
 if [[ $netlist_only -eq 1 ]]; then
@@ -217,58 +302,6 @@ for scene in status response; do
     done
   done
 done
-parallel=${FOUR_STATE_JOBS:-2}
-echo "four-state: sweep run, ${#cases[@]} runs, $parallel at a time"
-
-# Run one sweep case and print its result line
-sweep_case() {
-  local index=$1 scene=$2 position=$3 offset=$4 phase=$5
-  local log=$out/sweep_${scene}_${position}_${offset}_${phase}.log
-  local label="sweep $index/${#cases[@]} $scene position $position cycle $offset phase $phase ps"
-  timeout 300 vvp -n "$out/sweep.vvp" +scene="$scene" +pass_wait=$((90 + position)) +offset="$offset" \
-    +phase_ps="$phase" > "$log" 2>&1 || true
-  local unknown
-  unknown=$(sed -n 's/^SWEEP UNKNOWN_IN_RESET //p' "$log")
-  if tail -n 3 "$log" | grep -q "^FOUR-STATE PASS"; then
-    echo "four-state: $label: PASS, ${unknown:-?} register wires unknown during the reset"
-  else
-    touch "$log.failed"
-    echo "four-state: $label: FAIL, log in $log"
-    grep "^four-state:" "$log" | head -12 | sed 's/^/  /' || true
-  fi
-}
-
-if ! iverilog -g2012 -DRESET_SWEEP -I "$out" -o "$out/sweep.vvp" -s reset_sweep_tb "${models[@]}" "${top_rtl[@]}" \
-    "$here/sle_tile_stub.sv" "$here/reset_sweep_tb.sv" > "$out/sweep.compile.log" 2>&1; then
-  grep -v "sorry: constant selects" "$out/sweep.compile.log" | head -20
-  echo "four-state: FAIL: sweep run does not compile"
-  failed=1
-else
-  rm -f "$out"/sweep_*.log "$out"/sweep_*.log.failed
-  index=0
-  for entry in "${cases[@]}"; do
-    index=$((index + 1))
-    while [[ $(jobs -rp | wc -l) -ge $parallel ]]; do
-      wait -n || true
-    done
-    sweep_case $index $entry &
-  done
-  wait
-
-  # count the runs and list every register that an injected unknown reached
-  logs=$(find "$out" -maxdepth 1 -name 'sweep_*.log' | wc -l)
-  sweep_failed=$(find "$out" -maxdepth 1 -name 'sweep_*.log.failed' | wc -l)
-  cat "$out"/sweep_*.log | sed -n 's/^SWEEP WIRE //p' | sort -u > "$out/sweep_wires.txt"
-  echo "four-state: sweep: $(wc -l < "$out/sweep_wires.txt") top register wires went unknown during a reset, list in $out/sweep_wires.txt"
-  if [[ $logs -ne ${#cases[@]} ]]; then
-    echo "four-state: sweep run FAIL, $logs logs for ${#cases[@]} runs"
-    failed=1
-  elif [[ $sweep_failed -eq 0 ]]; then
-    echo "four-state: sweep run PASS, ${#cases[@]} runs"
-  else
-    echo "four-state: sweep run FAIL, $sweep_failed of ${#cases[@]} runs"
-    failed=1
-  fi
-fi
+sweep sweep "$out" "${models[@]}" "${top_rtl[@]}" "$here/sle_tile_stub.sv" "$here/reset_sweep_tb.sv"
 
 finish
