@@ -137,7 +137,7 @@ Every other input is free in every step, and register writes are not held to the
    * - ``run.sh --bad group4_select`` and ``--bad decay_without_word_rule``
      - fail at step 19, as before
 
-The bad case ``tests/cases/mutant_equivalence_response_credit_six.sv`` lets the second copy issue only while fewer than six beats are outstanding, as ``bench_response_credit_short.patch`` does in the RTL. In its counterexample a 7-beat response runs with ``resp_ready`` high, the second copy issues its seventh beat a cycle late, and its queue is empty when the last beat is due. The whole ``run.sh`` passes in 12 min 24 s, with the three tile proofs unchanged. The figures are from the RTL of commit 1bdecfc.
+The bad case ``tests/cases/mutant_equivalence_response_credit_six.patch`` lets the second copy issue only while fewer than six beats are outstanding, as ``bench_response_credit_short.patch`` does in the RTL. In its counterexample a 7-beat response runs with ``resp_ready`` high, the second copy issues its seventh beat a cycle late, and its queue is empty when the last beat is due. The whole ``run.sh`` passes in 12 min 24 s, with the three tile proofs unchanged. The figures are from the RTL of commit 1bdecfc.
 
 Two more proofs show that the snapshot holds still. ``tests/mutant_equivalence/export_snapshot.sv`` checks the tile alone. The snapshot's clock gate opens only in a tile reset or for a pass end at the write stage with the stop register low, and the proof states this on the tile pins. An exported entry (slots 32 to 63) can change from cycle t to cycle t + 1 only if ``rst_n`` was low in cycle t - 1, or ``seq_stop`` was low in cycle t - 1 and ``seq_pass_end`` was high in cycle t - 3. The proof also asserts that in cycle t ``xb_export`` is the beat that ``seq_export_beat`` selected in cycle t - 2, read from the entries of cycle t - 1, or 0 when ``rst_n`` was low in cycle t - 2, so nothing else reaches the export pin. The only assumption is that ``scan_en`` is low, because scan shift opens every clock gate. There is no reset assumption, so both claims hold from any state.
 
@@ -165,7 +165,7 @@ The helper invariants tie the tile reset and isolation to the power state, and a
    * - ``run.sh --bad response_snapshot_past_end``
      - fails: bmc finds a counterexample at step 85
 
-The bad case ``tests/cases/mutant_equivalence_export_snapshot_stop_pin.sv`` takes the stop pin of the load cycle in place of the stop register, which follows the pin a cycle later. ``tests/cases/mutant_equivalence_response_snapshot_past_end.sv`` claims the tile pins one cycle past the response phase. In its counterexample the engine reset and a rail fault both come in the first cycle of a response, and the tile reset is asserted in the next. With both proofs the whole ``run.sh`` passes in 12 min 7 s, on the same RTL.
+The bad case ``tests/cases/mutant_equivalence_export_snapshot_stop_pin.patch`` takes the stop pin of the load cycle in place of the stop register, which follows the pin a cycle later. ``tests/cases/mutant_equivalence_response_snapshot_past_end.patch`` claims the tile pins one cycle past the response phase. In its counterexample the engine reset and a rail fault both come in the first cycle of a response, and the tile reset is asserted in the next. With both proofs the whole ``run.sh`` passes in 12 min 7 s, on the same RTL. Each bad case is a patch that ``run.sh --bad`` applies to a copy of its proof, and the two engine proofs take the sequencer, crossbar and response queue from one include (``response_path.svh``). After that change the whole ``run.sh`` passed again (about 15 minutes, beside the bad-case runs), and the five bad cases failed at the same steps as before: 19, 19, 107, 7 and 85.
 
 Two things are not covered. In cycles with ``resp_valid`` low, ``resp_data`` shows stale queue entries, which the interface leaves undefined, and the proof does not compare them. The snapshot proofs also end at the tile's export pin. The export then passes the isolation clamps, which close as soon as ``erst_n`` falls, while ``resp_valid`` stays up until E3 (see the interface specification, Engine reset). A beat that the crossbar reads at E1 therefore carries 0 and can still be taken at E3. The mutant reads some beats a cycle or more after the sequencer does, so a beat that the sequencer read before the fall and the mutant read at E1 would reach the host with different data. The sequencer itself can send such a zero beat when it reads a beat at E1 with its queue empty. The interface specification (Engine reset) therefore says that beats transferred after the fall can carry 0 and that you must discard a response that an engine reset cuts short, so the two designs differ only in data that the host discards. No proof covers this case. The bench test ``engine_reset_ports`` takes response beats across an ``erst_n`` fall and compares them with the model, and in its five response cases every such beat matched, so none of them reaches a beat read after the fall, and the mutant survives it. ``signoff``'s mutant run still counts the mutant as a survivor, and its bar passes with it.
 

@@ -43,15 +43,25 @@ done
 # Each proof runs on the original RTL; a deliberate bad case replaces them
 proofs=(group0_select reset_differs decay_input response_credit export_snapshot response_snapshot)
 if [[ -n $bad ]]; then
-  case_file=tests/cases/mutant_equivalence_$bad.sv
+  case_file=tests/cases/mutant_equivalence_$bad.patch
   if [[ ! -f $case_file ]]; then
     echo "mutant-equivalence: FAIL: $case_file is missing"
+    exit 1
+  fi
+  target=$(sed -n 's|^+++ b/||p' "$case_file" | head -1)
+  if [[ ! -f $target ]]; then
+    echo "mutant-equivalence: FAIL: $case_file names no proof file"
     exit 1
   fi
   out=$base/bad_$bad
   rm -rf "$out"
   mkdir -p "$out"
-  cp "$case_file" "$out/$bad.sv"
+  cp "$target" "$out/$bad.sv"
+  if ! patch -s "$out/$bad.sv" < "$case_file"; then
+    echo "mutant-equivalence: FAIL: $case_file does not apply to $target"
+    exit 1
+  fi
+  echo "mutant-equivalence: applied $case_file to a copy of $target"
   proofs=("$bad")
 fi
 
@@ -106,10 +116,10 @@ bmc: abc bmc3
 reach: abc bmc3
 
 [script]
-prove: read_slang $sources --top proof_top
-cover: read_slang $sources --top proof_top
-bmc: read_slang $sources --top proof_top
-reach: read_slang ${sources/%$source_file/$out/${proof}_reach.sv} --top proof_top
+prove: read_slang -I $PWD/$here $sources --top proof_top
+cover: read_slang -I $PWD/$here $sources --top proof_top
+bmc: read_slang -I $PWD/$here $sources --top proof_top
+reach: read_slang -I $PWD/$here ${sources/%$source_file/$out/${proof}_reach.sv} --top proof_top
 read_verilog -formal $PWD/$here/$clock_top.v
 prep -top $clock_top
 EOF2
