@@ -296,13 +296,40 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 60,373 um2 (with tiles)
      - ``rebuild.rst``
    * - engine, rebuild, route stage of 79f5ed7 run again at 9e2d082 (12 threads)
-     - detailed route; first ECO round routing (fourth attempt, DRT-1231) at landing
+     - detailed route
      - -5.5 ps
      - -5.5 ps
      - -3.9 ps
      - 0
      - 0
      - 60,466 um2 (with tiles)
+     - ``rebuild.rst``
+   * - engine, rebuild, first ECO round run again at 2cc923f with the four freed pins (12 threads)
+     - ECO round 1 of 3, 340 hold buffers, 824 nets routed again, 5,868 s
+     - +18.1 ps
+     - 0
+     - -6.6 ps
+     - 0
+     - 0
+     - 60,500 um2 (with tiles)
+     - ``rebuild.rst``
+   * - engine, rebuild, second ECO round at 2cc923f (12 threads)
+     - ECO round 2 of 3, 147 hold buffers, 304 nets routed again (one DRT-1231 stop), 5,901 s
+     - +20.2 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 60,512 um2 (with tiles)
+     - ``rebuild.rst``
+   * - engine, rebuild, closing ECO round and final stage at 2cc923f (12 threads)
+     - ECO round 3 of 3, 3 hold buffers, 8 nets routed again (one DRT-1231 stop), 4,931 s; final stage 93 s
+     - +19.9 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 60,512 um2 (with tiles)
      - ``rebuild.rst``
 
 ``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the closing ECO round of the clean-checkout build).

@@ -154,29 +154,135 @@ and left 824 nets to route again::
    [INFO RSZ-0032] Inserted 340 hold buffers.
    eco: 824 nets to route again
 
-Its detailed route stopped three times on ``DRT-1231``, each time on a pin
+Its detailed route stopped five times on ``DRT-1231``, each time on a pin
 of an untouched net beside the patch, after 10 to 70 minutes, and
 ``eco.sh`` freed that net and started again::
 
    u_bridge.u_engine_reset_eclk.sync_out$_DFF_P_/SE
    u_pair7/rec_data\[0\]$_SDFF_PN0_/D
    u_pair7/rec_data\[97\]$_SDFF_PN0_/SE
+   u_sequencer.export_beat\[11\]$_SDFFE_PP0P_/SE
 
-The previous build's first round met it once. The first instance abuts a new
-hold buffer, the other two stand 3.2 and 3.8 um from the nearest new or
-resized cell. To find such pins before routing, ``pin_access`` was run alone
-on the round's placed database (10 minutes on 2 threads), and every
-instance pin on a signal net was asked for its preferred access points. Only
-4,008 pins of the SRAMs and tiles have none, and the three pins above have
-them, so this check does not predict the stop, and the flow still retries.
-Each stop costs up to an hour of routing, and ``eco.sh`` gives up after five
-attempts.
+The previous build's first round met it once. All four are pins of scan
+flops (SDFHx1). The first abuts a new hold buffer, the others stand up to
+3.8 um from the nearest new or resized cell. To find such pins before
+routing, ``pin_access`` was run alone on the round's placed database (10
+minutes on 2 threads), and every instance pin on a signal net was asked for
+its preferred access points. Only 4,008 pins of the SRAMs and tiles have
+none, and the pins above have them, so this check does not predict the
+stop. Freeing every routed net within 2 um of a changed cell ahead of the
+route would free 11,824 nets, so that was not tried.
+
+The fifth attempt was still routing when its session ended, and a rerun of
+the round would have met the same pins again, because the router repeats
+exactly at a fixed thread count and ``eco.sh`` cleared its list of freed
+pins at the start of each round. Commit 2cc923f keeps the list when the
+round's input database and touched-net list are the same as the run that
+wrote it (a hash of both, kept beside the list), and allows ten attempts.
+The round ran again in the clone of 2cc923f. Its repair gave the same 824
+nets, byte for byte, and the router took the four nets as freed from the
+start and finished on its first attempt, in 5,868 s for the whole round
+(the tile's sign-off ran beside it for the first 45 minutes)::
+
+   eco: 4 pins freed by an earlier run of this patch
+   eco: routing attempt 1
+   == eco wns_SS_ps=18.1 hold_SS_ps=-3.2 wns_FF_ps=259.7 hold_FF_ps=-6.6 tns_ps=0.0 cells=125976 area_um2=60500.4 util_pct=69.4 touched_nets=824 freed_nets=4 drc=0 slew_violations=0 clock_slew_SS_ps=55.7
+
+Against the previous build's first round, setup at SS ends 32.9 ps better
+(+18.1 against -14.8 ps) and hold at FF 2.5 ps worse (-6.6 against
+-4.1 ps), which the later rounds repair.
+
+Second ECO round
+----------------
+
+The second round's repair met the register tree driver that the first round
+had copied, and left it alone, which is the copy-once rule of
+``flow/engine/eco.tcl`` acting for the first time in a build. It inserted
+147 hold buffers and 8 slew buffers::
+
+   eco: clock net eco_clkcopy_net_0: eco_clkcopy_0 already copies its driver, left as it is
+   [INFO RSZ-0032] Inserted 147 hold buffers.
+   eco: 304 nets to route again
+
+Its first routing attempt stopped after 9 minutes on ``DRT-1231`` at
+``u_bridge.u_engine_reset_eclk.sync_out$_DFF_P_/SE``, the first of the four
+pins of the first round, and the second attempt routed the patch. The round
+took 5,901 s::
+
+   == eco2 wns_SS_ps=20.2 hold_SS_ps=14.0 wns_FF_ps=259.8 hold_FF_ps=8.2 tns_ps=0.0 cells=126157 area_um2=60511.7 util_pct=69.4 touched_nets=304 freed_nets=1 drc=0 slew_violations=0 clock_slew_SS_ps=55.7
+
+Closing ECO round
+-----------------
+
+The closing round found no setup path under its margin and 5 hold
+endpoints under its margin, inserted 3 hold buffers, and met ``RSZ-0074``
+twice on one net, which it routes anew::
+
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   eco: repair_design stopped on RSZ-0074 again on net _05892_, going on without it
+   eco: 8 nets to route again
+
+For 8 nets the round still routes over the whole die. Its first attempt
+stopped after 8 minutes on ``DRT-1231`` at the same scan enable pin of the
+engine reset synchronizer, so that pin stopped the router in every round of
+this build. Each round frees it only after the stop, because the freed pins
+are kept for a rerun of the same patch and not carried into the next round. The second attempt
+routed the patch, and the round took 4,931 s. The final stage took 93 s::
+
+   == eco3 wns_SS_ps=19.9 hold_SS_ps=14.1 wns_FF_ps=259.8 hold_FF_ps=8.2 tns_ps=0.0 cells=126160 area_um2=60511.9 util_pct=69.4 touched_nets=8 freed_nets=1 drc=0 slew_violations=0 clock_slew_SS_ps=55.7
+
+Engine sign-off
+---------------
+
+``make signoff`` ran the engine's sign-off on the final layout with
+``--record``, in the clone moved to 4689dc1, whose changes after 2cc923f
+are tests, records and the interface specification, none of them an input
+of a stage. It fails on one item so far::
+
+   FAIL  clocks       18 of 24 items passed, 506 s
+        fail port_skew/func/SS/eclk: 0.05357 ns (at most 0.05), u_bridge.u_fabric_reset_eclk.sync_out$_DFF_P_/CLK at 0.5256, mean 0.472; 1 of 448 port registers over
+
+The same register fails in every mode and corner (53.4 ps at TT, 53.1 ps at
+FF). It is the second flop of the fabric reset's ``eclk`` synchronizer, and
+the last flop of scan chain 17, so it drives ``scan_out[17]`` and counts as
+a port register. Every ECO round listed it::
+
+   eco: port register u_bridge.u_fabric_reset_eclk.sync_out$_DFF_P_: 561.0 ps against the port mean 493.4 at SS, on clknet_leaf_50_eclk_regs
+   eco: 448 eclk port registers, 1 more than 40.0 ps late
+
+The rounds only list such registers, because moving them one level up the
+tree failed in an earlier trial (``engine/arrival_balance.rst``). A probe
+on the final layout with the flow's parasitics shows the cause. Its leaf net
+has four sinks (a clock load cell, ``u_pair5/seq_stop`` and both flops of
+the synchronizer), and the whole net takes the edge at about 560 ps at SS,
+where the leaf nets around it take it at 525 to 533 ps::
+
+   clknet_leaf_50_eclk_regs  driver at 157.95 88.83   4 sinks  mean 560.5 ps
+   clknet_leaf_41_eclk_regs  driver at 188.03 96.93  11 sinks  mean 531.6 ps
+   clknet_leaf_45_eclk_regs  driver at 183.38 106.92  6 sinks  mean 531.9 ps
+
+The register stands at (173.66, 96.66) um, 14.6 um from the driver of
+``clknet_leaf_41_eclk_regs``. Moving its clock pin to that net would bring
+it about 30 ps earlier, to some 25 ps after the sign-off mean. The paths
+that it launches would then gain 30 ps of setup and lose up to 30 ps of
+hold, and in the flow's timing their worst hold slack at FF is 72.5 ps
+today. The capture from the first synchronizer flop gains hold. This move
+is not yet made. It belongs in the closing round, before its hold repair,
+so the closing round, the final stage and the sign-off must run again.
+
+The UPF check, scan shift, floorplan and threshold checks of
+``make own-checks`` ran on the final layout beside the sign-off and passed.
+The UPF check, which failed on the previous build, now finds every name and
+344 clamps isolating 344 tile outputs with nothing ahead of them::
+
+   upf: isolation ISO_EV: 344 cells isolate 344 outputs
+   upf: PASS
 
 Not yet run
 -----------
 
-At this record's commit the first ECO round's fourth routing attempt is
-running. The other ECO
-rounds, the final stage, the engine's sign-off, the own checks, the views
-and both release runs are still to come, and ``make`` will go on from the
-stage stamps in the same build folder.
+At this record's commit the engine's sign-off is still running its last
+items, and the own checks that need its parasitics (flat timing and clock
+arrival), the four-state runs and the equivalence proofs come after it.
+The views, the comparison of the engine's views with flat timing, and both
+release runs are still to come.

@@ -6,9 +6,9 @@ kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emul
 
 The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engine's picture and its static IR maps (drawn by `scripts/ir_map.py` from sign-off's voltage tables) are of the engine's final layout of the clean-checkout build below: [runs/engine/sle_engine_ir_VDD.png](runs/engine/sle_engine_ir_VDD.png), [runs/engine/sle_engine_ir_VDD_EV.png](runs/engine/sle_engine_ir_VDD_EV.png) and [runs/engine/sle_engine_ir_VSS.png](runs/engine/sle_engine_ir_VSS.png).
 
-**Status: the current RTL and flow are not yet signed off at the engine level; a clean-checkout rebuild is in progress.** A formal proof written for the last surviving engine mutant found a fault in the sequencer: an ABORT taken in the settle phase's marker cycle left the marker's pass end running, so that a stop decision acted with no step running, set `CONVERGED` beside `ABORTED` and could send a whole response. Commit 1bdecfc fixes it, and the bench test `abort` now sweeps an ABORT over that cycle ([record](runs/verification.rst)). Commits b91ca39 to 79f5ed7 changed the flow at the causes of the previous build's open items: no repair on the nets between the tile outputs and their isolation clamps (UPF miss), the tile's check arcs as tables over the data edge with an edge limit at each tile input (the `scan_in` view was 79 ps optimistic, and five cells behind tile pins took edges over the kit's 320 ps limit), a clock driver copied at most once in the ECO rounds, and one ECO script for every round.
+**Status: the current RTL and flow are not yet signed off at the engine level; the clean-checkout rebuild has reached its engine sign-off, which fails on the port skew of one register.** A formal proof written for the last surviving engine mutant found a fault in the sequencer: an ABORT taken in the settle phase's marker cycle left the marker's pass end running, so that a stop decision acted with no step running, set `CONVERGED` beside `ABORTED` and could send a whole response. Commit 1bdecfc fixes it, and the bench test `abort` now sweeps an ABORT over that cycle ([record](runs/verification.rst)). Commits b91ca39 to 79f5ed7 changed the flow at the causes of the previous build's open items: no repair on the nets between the tile outputs and their isolation clamps (UPF miss), the tile's check arcs as tables over the data edge with an edge limit at each tile input (the `scan_in` view was 79 ps optimistic, and five cells behind tile pins took edges over the kit's 320 ps limit), a clock driver copied at most once in the ECO rounds, and one ECO script for every round.
 
-The rebuild runs as one `make -j2 signoff` in a fresh clone with an empty `build/` link. Its tile stages ran from commit 8b0c494 and their inputs are unchanged at c1053dd, so `make` reused them; the tile's views and its sign-off ran at b91ca39 and again at c1053dd, and the tile gave **SIGNOFF PASS** with 28 checks (outline goal included). The engine's synthesis ran at c1053dd and its stages from the floorplan on run in the checkout of 79f5ed7, after the route stage of c1053dd stopped on a net that the UPF fix keeps from repair ([record](runs/rebuild.rst)). Its route stage, run again at 9e2d082 after the first one ended with its session, gave no DRC violation with setup -5.5 ps at SS and hold -3.9 ps at FF before the ECO rounds. At this landing the first ECO round is routing its patch for the fourth time, because the router stopped three times on a pin without an access point (`DRT-1231`) next to the patch; the other ECO rounds, final stage, sign-off, own checks and release runs are still to come. On this machine the engine's route stage takes about 2.7 hours and each ECO round 1.3 hours or more, so the rebuild continues from its stage stamps in the next session.
+The rebuild runs as one `make -j2 signoff` in a fresh clone with an empty `build/` link. Its tile stages ran from commit 8b0c494 and their inputs are unchanged at c1053dd, so `make` reused them; the tile's views and its sign-off ran at b91ca39 and again at c1053dd, and the tile gave **SIGNOFF PASS** with 28 checks (outline goal included); with `--record` in the rebuild's `make signoff`, at 9e2d082 and again at 2cc923f, it gave SIGNOFF PASS with 27 checks, the record written and not compared. The engine's synthesis ran at c1053dd and its stages from the floorplan on run in the checkout of 79f5ed7, after the route stage of c1053dd stopped on a net that the UPF fix keeps from repair ([record](runs/rebuild.rst)). Its route stage, run again at 9e2d082 after the first one ended with its session, gave no DRC violation with setup -5.5 ps at SS and hold -3.9 ps at FF before the ECO rounds. The first ECO round stopped five times on a pin without an access point (`DRT-1231`) next to its patch, and its last attempt ended with its session. Commit 2cc923f keeps the freed pins for a rerun of the same patch, so the round ran again at 2cc923f and routed on its first attempt. The second round left setup +20.2 ps at SS and hold +8.2 ps at FF with no DRC violation, and it is the first round in which the copy-once rule for clock drivers acted. The closing round and the final stage followed, with setup +19.9 ps at SS, hold +8.2 ps at FF and no DRC violation on the flow's own timing. The engine's sign-off on that layout (`make signoff` at 4689dc1, stages of 2cc923f) fails on `clocks`: the port skew of `eclk` is 53.6 ps at SS against 50 ps, from one register, `u_bridge.u_fabric_reset_eclk.sync_out`, the last flop of scan chain 17 ahead of `scan_out[17]`. It sits on a leaf net of four sinks whose edge comes about 30 ps after that of the neighbouring leaves; every ECO round lists it as more than 40 ps late but none moves it. At this landing the sign-off run's last items and the own checks are still running; the UPF check, scan shift, floorplan and threshold checks already pass on the rebuild's final layout. On this machine the engine's route stage takes about 2.7 hours and each ECO round about 1.6 hours, so the rebuild goes on from its stage stamps in the next session.
 
 The engine figures below are from the previous build (clean checkout of bc127e5, closing round from the flow of 478d2d5), whose engine gave SIGNOFF PASS with 29 checks and passed its release run. That build has the RTL before 1bdecfc and the two hold buffers ahead of tile clamps, so it stands for the current design only as a reference until the rebuild's sign-off replaces it.
 
@@ -32,8 +32,8 @@ The engine figures below are from the previous build (clean checkout of bc127e5,
 | Boundary value to destination | at most 5 cycles | 5 cycles from the beat select | design, bench `boundary` |
 | Changed flags to every tile's stop | at most 4 cycles | 4 cycles | design, bench against the model |
 | Four-state run with isolation on | no unknown top flop or output | passes on the RTL, with the `erst_n` sweep (360 runs), and on the engine's final netlist with the tiles as unknown sources (5,268 sequential outputs) | `tests/four_state/run.sh` of commit cb8b5fd |
-| Scan shift through every chain | every chain shifts, `rail_req` high, no SRAM enable | passes on both final netlists: the tile's 2 chains, and the engine's 22 chains in 1,242 shift cycles | `tests/scan_shift/run.sh` on the final netlists |
-| UPF against the final layout | every domain element, isolation instance and supply resolves; each tile output isolated | FAIL: every name resolves and 344 clamps isolate 344 tile outputs, but two tile outputs also drive a hold buffer ahead of their clamp (open item) | `tests/upf/run.sh` (OpenROAD `read_upf`) on the engine's final database |
+| Scan shift through every chain | every chain shifts, `rail_req` high, no SRAM enable | passes on both final netlists of the rebuild: the tile's 2 chains, and the engine's 22 chains (573 s) | `tests/scan_shift/run.sh` on the final netlists |
+| UPF against the final layout | every domain element, isolation instance and supply resolves; each tile output isolated | PASS on the rebuild's final layout: every name resolves, 344 clamps isolate 344 tile outputs, and no repair cell stands ahead of a clamp (the previous build failed: two tile outputs drove a hold buffer ahead of their clamp) | `tests/upf/run.sh` (OpenROAD `read_upf`) on the rebuild's final database |
 | Flat timing across tile pins, every mode, SS and FF | no violation | passes in func, evoff and shift: setup +216.6 ps at SS, hold +85.7 ps at SS and +20.3 ps at FF | `tests/flat_timing/run.sh` on the final layout with sign-off's parasitics |
 | Tile against spine register arrival | mean within 30 ps for every copy | passes: every copy's mean within 5.0 ps of the spine's at SS (-5.0 to 0.0 ps) and 6.1 ps at FF (-2.7 to +6.1 ps) | `tests/clock_arrival/run.sh` on the final layout |
 | Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | pass at both levels: engine 99.0% lines, 97.9% branches, 29 of 30 mutants caught (the survivor proved equivalent by `tests/mutant_equivalence`) and 20 of 20 control mutants on the RTL of 1bdecfc; tile 28 of 30 and 19 of 20 | engine: CI of commit 64d264d; tile: [record](runs/verification.rst) |
@@ -47,16 +47,15 @@ Release 1.0 is not made. The previous build passed both release runs (the tile w
 ## Open items
 
 - The engine rebuild of commit 79f5ed7 is not finished (above). Until its sign-off, the engine's figures in the targets table are those of the previous build and RTL.
-- The UPF check (`tests/upf`) failed on the previous build's final layout: the route stage's hold repair put a buffer on the tile output `seq_changed` of `u_tile2` and of `u_tile6` ahead of its isolation clamp. Every engine stage now marks the 344 nets from tile outputs to clamps `dont_touch` (`flow/engine/setup.tcl`, seen in the rebuild's placement log: "344 tile output nets kept from repair"); the check has not yet run on a layout built that way.
-- The second ECO round of the previous build copied a clock driver that the first round's copy made, and the copy's leaves came about 60 ps late, which left five scan paths 9.2 ps short of hold at FF. `flow/engine/eco.tcl` now copies a driver only once. The rule has not yet acted in a build: on a trial on the previous build's second round no trunk net was over the copy threshold.
+- The engine's sign-off on the rebuild fails on the port skew of `eclk` (53.6 ps at SS against 50 ps), from `u_bridge.u_fabric_reset_eclk.sync_out` alone, whose leaf net `clknet_leaf_50_eclk_regs` (four sinks) takes the edge about 30 ps after the neighbouring leaves. The planned fix is to move that register's clock pin in the closing ECO round to a neighbouring leaf net that takes the edge about 30 ps earlier (`clknet_leaf_41_eclk_regs`, its driver 14.6 um away), which would leave it about 25 ps after the mean; in the flow's timing of this layout the hold paths from it keep at least 72 ps at FF; it is not yet made, and the closing round, the final stage and the sign-off must run again after it ([record](runs/rebuild.rst)).
 - ECO rounds on a database that earlier ECO rounds routed stop the resizer with `RSZ-0074` (no global route tree for a net) on a few nets; the round routes such a net anew and goes on when it repeats. The previous closing round met it on net `_07557_` in its last slew repair; sign-off found no slew or capacitance violation.
-- An ECO round's detailed route can stop on `DRT-1231` (a pin without an access point) on an untouched net beside the patch, after up to an hour; `eco.sh` frees that net and routes again, at most five times. The rebuild's first round stopped three times. A run of `pin_access` alone on the placed database gave those pins access points, so no check ahead of routing finds them yet ([record](runs/rebuild.rst)).
+- An ECO round's detailed route can stop on `DRT-1231` (a pin without an access point) on an untouched net beside the patch, after up to an hour; `eco.sh` frees that net and routes again, at most ten times, and keeps the freed pins for a rerun of the same patch (commit 2cc923f). The rebuild's first round stopped five times on four pins and then routed on the first attempt of its rerun. A run of `pin_access` alone on the placed database gave those pins access points, so no check ahead of routing finds them yet ([record](runs/rebuild.rst)).
 - Each ECO round routes over the whole die (1.3 to 2.7 hours). Routing the touched nets alone, with the others held as special wires, took 15 minutes on the previous closing round and passed LVS, but sign-off's DRC found nine corner-to-corner spacing markers between new and held wires (M2.S.6, M3.S.6), because the router does not check that rule against special wires. A check with every net regular after each round, and a reroute of the nets in its markers, passed sign-off's DRC and LVS after six rounds, but took about 60 minutes against 75 for the whole die, so it is not landed ([record](runs/engine/eco_incremental_route.rst)).
 - Engine setup at SS was +3.4 ps on one input path in the previous build, `stim_valid` through five half adders of the skid buffer's count, behind the 450 ps stimulus budget. `repair_timing` finds no move there (`RSZ-0075`); the closing round upsizes the path's cells.
 - Engine views against flat timing (`tests/engine_abstract`): the check arcs now hold the capture clock's own early or late arrival (they took one mean lag per clock, which read `scan_in` setup 5.5 ps better than flat at SS), and the clock-to-output tables each output's own early and late arrival; the comparison passes on the previous build's final layout, every group within 1.8 ps ([record](runs/engine/views_against_flat.rst)); it has not yet run on the rebuild's views. The tile views read setup into the tiles 1.4 to 1.7 ps better than flat ([record](runs/tile/views_against_flat.rst)). The tile's early views (`flow/tile/early_views.tcl`, used by CI only) still take single values at an ideal edge.
 - The raw `frst_n` reaches the address-phase valid flag's capture enable; it is a crossing of scheme `other`, argued and exercised by bench `fabric_release`, but zero-delay simulation never shows metastability.
-- The four-state run on the final netlist is zero-delay and has no `erst_n` sweep, unlike the RTL run. Its check of `scan_out` in reset covers the tile chains' outputs `scan_out[15:0]` only, as the interface table defines them.
-- Engine mutant `sle_sequencer.sv:438 outstanding_dropped[0]` (line 436 before commit 1bdecfc) stuck at 1 is now proved equivalent at the response port (`tests/mutant_equivalence`, proof `response_credit`) under the slave's busy rule, but `signoff` still counts it as a survivor; the proof leaves `resp_data` outside valid cycles uncompared and argues, without proof, that the tile snapshot holds still through a response.
+- The four-state runs on the final netlist are zero-delay, and the netlist's `erst_n` sweep takes 135 of the RTL sweep's 360 cases; it passed on the previous build's netlist and has not yet run on the rebuild's ([record](runs/verification.rst)). Its check of `scan_out` in reset covers the tile chains' outputs `scan_out[15:0]` only, as the interface table defines them.
+- Engine mutant `sle_sequencer.sv:438 outstanding_dropped[0]` (line 436 before commit 1bdecfc) stuck at 1 is now proved equivalent at the response port (`tests/mutant_equivalence`, proof `response_credit`) under the slave's busy rule, but `signoff` still counts it as a survivor; two more proofs show that the tile snapshot holds still through a response (`export_snapshot`, `response_snapshot`). The proofs leave `resp_data` outside valid cycles uncompared, and they end at the tile export pins: a beat read after `erst_n` falls carries 0 from the closed clamps and can still be taken up to E3, so the mutant, which reads some beats later, could send 0 where the sequencer sends tile values. The interface specification now says that such beats can carry 0 and that a response cut short by an engine reset must be discarded, and no test reaches that case ([record](runs/verification.rst)).
 - The bench workload meets the peak workload's two conditions exactly but is the quietest such graph; a busier graph raised tile power by 22% in a trial ([record](runs/power.rst)). The SRAMs are counted at 4.42 mW each by the kit's view plus the limits' macro power, against the plan's 1.6 mW, so the top's IR figures on `VDD` and `VSS` are pessimistic by that share.
 - Abutting engines east to west joins their M8 supply straps, which shorts `VDD_EV` rails of engines on separate regulators; north-south abutment is not possible with the present pins (integration notes).
 - Hold inside the tile is +4.9 ps. PASS_WORDS starts at 10, not 8 (review R-1).
