@@ -331,5 +331,14 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 0
      - 60,512 um2 (with tiles)
      - ``rebuild.rst``
+   * - engine, rebuild, sign-off with ``--record`` on the closing round's layout (clone at 4689dc1)
+     - sign-off, SIGNOFF FAIL on ``clocks`` (eclk port skew 53.6 ps, one register), 28 items passed
+     - +19.9 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 60,512 um2 (with tiles)
+     - ``rebuild.rst``
 
 ``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the closing ECO round of the clean-checkout build).

@@ -237,10 +237,20 @@ Engine sign-off
 ``make signoff`` ran the engine's sign-off on the final layout with
 ``--record``, in the clone moved to 4689dc1, whose changes after 2cc923f
 are tests, records and the interface specification, none of them an input
-of a stage. It fails on one item so far::
+of a stage. It gave SIGNOFF FAIL with 28 items passed and one failed::
 
    FAIL  clocks       18 of 24 items passed, 506 s
         fail port_skew/func/SS/eclk: 0.05357 ns (at most 0.05), u_bridge.u_fabric_reset_eclk.sync_out$_DFF_P_/CLK at 0.5256, mean 0.472; 1 of 448 port registers over
+   SIGNOFF FAIL sle_engine (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other item passed, among them slack (setup +19.9 ps at SS, hold
++8.2 ps at FF), DRC, LVS, IR (VDD 1.67%, VDD_EV 0.37%, VSS 1.31% against
+1.9%), gate-level simulation and the outline goal. The run wrote its 16
+figures to ``runs/signoff.csv`` in the clone, which is not committed,
+because the level is not signed off::
+
+   figures: synth_cells=23964 die_area_um2=87500 cell_area_um2=4666.4 wire_length_um=5.3481e+05 power_mw=111.84 setup_slack_ns=0.019913 hold_slack_ns=0.008208 timed_endpoints=45099
+
 
 The same register fails in every mode and corner (53.4 ps at TT, 53.1 ps at
 FF). It is the second flop of the fabric reset's ``eclk`` synchronizer, and
@@ -270,8 +280,11 @@ today. The capture from the first synchronizer flop gains hold. This move
 is not yet made. It belongs in the closing round, before its hold repair,
 so the closing round, the final stage and the sign-off must run again.
 
-The UPF check, scan shift, floorplan and threshold checks of
-``make own-checks`` ran on the final layout beside the sign-off and passed.
+Because the sign-off failed, ``make signoff`` stopped before its own
+checks. The UPF check, scan shift, floorplan, threshold and four-state
+checks of ``make own-checks`` were run by hand on the final layout beside
+the sign-off and passed, the four-state run with the new netlist sweep
+(1,025 s for the whole check).
 The UPF check, which failed on the previous build, now finds every name and
 344 clamps isolating 344 tile outputs with nothing ahead of them::
 
@@ -281,8 +294,8 @@ The UPF check, which failed on the previous build, now finds every name and
 Not yet run
 -----------
 
-At this record's commit the engine's sign-off is still running its last
-items, and the own checks that need its parasitics (flat timing and clock
-arrival), the four-state runs and the equivalence proofs come after it.
-The views, the comparison of the engine's views with flat timing, and both
-release runs are still to come.
+At this record's commit the equivalence proofs are running on the side,
+and flat timing and clock arrival, which read the sign-off's parasitics,
+have not run on this layout. The port-skew fix, a new closing round, final
+stage and sign-off, the views, the comparison of the engine's views with
+flat timing, and both release runs are still to come.

@@ -257,7 +257,7 @@ The same sweep also runs on the engine's final netlist, in the netlist part of `
      - 135 of 135 fail, with crossbar registers unknown after the reset (for example ``u_crossbar.g_dest[0].cross_q[0]``), two bus faults and extra response beats
      - 2,749 s
 
-The bad case moves the 43 gates that bring the synchronized engine reset to the crossbar's registers onto the fabric reset, as the RTL patch above does. Two of those gates are shared, so it also takes the engine reset from 383 registers of the response FIFO, the sequencer and the stimulus skid buffer. The netlist run alone passes it, because both resets are low at power-up. The count of 985 is per flop output pin and cannot be compared with the RTL's 102 register wires. As on the RTL, the netlist sweep does not catch a clamp fault: ``--bad-netlist clamp_bypass`` passed every sweep run in a trial with 162 cases, and only the netlist run fails on it. The rebuild's netlist has not yet been swept.
+The bad case moves the 43 gates that bring the synchronized engine reset to the crossbar's registers onto the fabric reset, as the RTL patch above does. Two of those gates are shared, so it also takes the engine reset from 383 registers of the response FIFO, the sequencer and the stimulus skid buffer. The netlist run alone passes it, because both resets are low at power-up. The count of 985 is per flop output pin and cannot be compared with the RTL's 102 register wires. As on the RTL, the netlist sweep does not catch a clamp fault: ``--bad-netlist clamp_bypass`` passed every sweep run in a trial with 162 cases, and only the netlist run fails on it. On the rebuild's final netlist (stages of commit 2cc923f) the netlist sweep passed as well, 135 of 135 runs in 764 s, run beside that layout's sign-off.
 
 The sweep injects unknowns only at the tile outputs and the clamps. It does not model a metastable reset synchronizer, and the ``fclk`` phase of the ``erst_n`` edge is the same in every run.
 

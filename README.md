@@ -6,9 +6,9 @@ kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emul
 
 The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engine's picture and its static IR maps (drawn by `scripts/ir_map.py` from sign-off's voltage tables) are of the engine's final layout of the clean-checkout build below: [runs/engine/sle_engine_ir_VDD.png](runs/engine/sle_engine_ir_VDD.png), [runs/engine/sle_engine_ir_VDD_EV.png](runs/engine/sle_engine_ir_VDD_EV.png) and [runs/engine/sle_engine_ir_VSS.png](runs/engine/sle_engine_ir_VSS.png).
 
-**Status: the current RTL and flow are not yet signed off at the engine level; the clean-checkout rebuild has reached its engine sign-off, which fails on the port skew of one register.** A formal proof written for the last surviving engine mutant found a fault in the sequencer: an ABORT taken in the settle phase's marker cycle left the marker's pass end running, so that a stop decision acted with no step running, set `CONVERGED` beside `ABORTED` and could send a whole response. Commit 1bdecfc fixes it, and the bench test `abort` now sweeps an ABORT over that cycle ([record](runs/verification.rst)). Commits b91ca39 to 79f5ed7 changed the flow at the causes of the previous build's open items: no repair on the nets between the tile outputs and their isolation clamps (UPF miss), the tile's check arcs as tables over the data edge with an edge limit at each tile input (the `scan_in` view was 79 ps optimistic, and five cells behind tile pins took edges over the kit's 320 ps limit), a clock driver copied at most once in the ECO rounds, and one ECO script for every round.
+**Status: the current RTL and flow are not yet signed off at the engine level; the clean-checkout rebuild's engine sign-off fails on the port skew of one register (53.6 ps against 50 ps).** A formal proof written for the last surviving engine mutant found a fault in the sequencer: an ABORT taken in the settle phase's marker cycle left the marker's pass end running, so that a stop decision acted with no step running, set `CONVERGED` beside `ABORTED` and could send a whole response. Commit 1bdecfc fixes it, and the bench test `abort` now sweeps an ABORT over that cycle ([record](runs/verification.rst)). Commits b91ca39 to 79f5ed7 changed the flow at the causes of the previous build's open items: no repair on the nets between the tile outputs and their isolation clamps (UPF miss), the tile's check arcs as tables over the data edge with an edge limit at each tile input (the `scan_in` view was 79 ps optimistic, and five cells behind tile pins took edges over the kit's 320 ps limit), a clock driver copied at most once in the ECO rounds, and one ECO script for every round.
 
-The rebuild runs as one `make -j2 signoff` in a fresh clone with an empty `build/` link. Its tile stages ran from commit 8b0c494 and their inputs are unchanged at c1053dd, so `make` reused them; the tile's views and its sign-off ran at b91ca39 and again at c1053dd, and the tile gave **SIGNOFF PASS** with 28 checks (outline goal included); with `--record` in the rebuild's `make signoff`, at 9e2d082 and again at 2cc923f, it gave SIGNOFF PASS with 27 checks, the record written and not compared. The engine's synthesis ran at c1053dd and its stages from the floorplan on run in the checkout of 79f5ed7, after the route stage of c1053dd stopped on a net that the UPF fix keeps from repair ([record](runs/rebuild.rst)). Its route stage, run again at 9e2d082 after the first one ended with its session, gave no DRC violation with setup -5.5 ps at SS and hold -3.9 ps at FF before the ECO rounds. The first ECO round stopped five times on a pin without an access point (`DRT-1231`) next to its patch, and its last attempt ended with its session. Commit 2cc923f keeps the freed pins for a rerun of the same patch, so the round ran again at 2cc923f and routed on its first attempt. The second round left setup +20.2 ps at SS and hold +8.2 ps at FF with no DRC violation, and it is the first round in which the copy-once rule for clock drivers acted. The closing round and the final stage followed, with setup +19.9 ps at SS, hold +8.2 ps at FF and no DRC violation on the flow's own timing. The engine's sign-off on that layout (`make signoff` at 4689dc1, stages of 2cc923f) fails on `clocks`: the port skew of `eclk` is 53.6 ps at SS against 50 ps, from one register, `u_bridge.u_fabric_reset_eclk.sync_out`, the last flop of scan chain 17 ahead of `scan_out[17]`. It sits on a leaf net of four sinks whose edge comes about 30 ps after that of the neighbouring leaves; every ECO round lists it as more than 40 ps late but none moves it. At this landing the sign-off run's last items and the own checks are still running; the UPF check, scan shift, floorplan and threshold checks already pass on the rebuild's final layout. On this machine the engine's route stage takes about 2.7 hours and each ECO round about 1.6 hours, so the rebuild goes on from its stage stamps in the next session.
+The rebuild runs as one `make -j2 signoff` in a fresh clone with an empty `build/` link. Its tile stages ran from commit 8b0c494 and their inputs are unchanged at c1053dd, so `make` reused them; the tile's views and its sign-off ran at b91ca39 and again at c1053dd, and the tile gave **SIGNOFF PASS** with 28 checks (outline goal included); with `--record` in the rebuild's `make signoff`, at 9e2d082 and again at 2cc923f, it gave SIGNOFF PASS with 27 checks, the record written and not compared. The engine's synthesis ran at c1053dd and its stages from the floorplan on run in the checkout of 79f5ed7, after the route stage of c1053dd stopped on a net that the UPF fix keeps from repair ([record](runs/rebuild.rst)). Its route stage, run again at 9e2d082 after the first one ended with its session, gave no DRC violation with setup -5.5 ps at SS and hold -3.9 ps at FF before the ECO rounds. The first ECO round stopped five times on a pin without an access point (`DRT-1231`) next to its patch, and its last attempt ended with its session. Commit 2cc923f keeps the freed pins for a rerun of the same patch, so the round ran again at 2cc923f and routed on its first attempt. The second round left setup +20.2 ps at SS and hold +8.2 ps at FF with no DRC violation, and it is the first round in which the copy-once rule for clock drivers acted. The closing round and the final stage followed, with setup +19.9 ps at SS, hold +8.2 ps at FF and no DRC violation on the flow's own timing. The engine's sign-off on that layout (`make signoff` at 4689dc1, stages of 2cc923f) fails on `clocks`: the port skew of `eclk` is 53.6 ps at SS against 50 ps, from one register, `u_bridge.u_fabric_reset_eclk.sync_out`, the last flop of scan chain 17 ahead of `scan_out[17]`. It sits on a leaf net of four sinks whose edge comes about 30 ps after that of the neighbouring leaves; every ECO round lists it as more than 40 ps late but none moves it. The run gave **SIGNOFF FAIL** with 28 items passed, setup +19.9 ps at SS, hold +8.2 ps at FF, DRC, LVS and IR (VDD 1.67%, VDD_EV 0.37%, VSS 1.31%) among them. The UPF check, scan shift, four-state runs (with the new netlist sweep), floorplan and threshold checks pass on the rebuild's final layout; flat timing and clock arrival have not run on it. On this machine the engine's route stage takes about 2.7 hours and each ECO round about 1.6 hours, so the rebuild goes on from its stage stamps in the next session.
 
 The engine figures below are from the previous build (clean checkout of bc127e5, closing round from the flow of 478d2d5), whose engine gave SIGNOFF PASS with 29 checks and passed its release run. That build has the RTL before 1bdecfc and the two hold buffers ahead of tile clamps, so it stands for the current design only as a reference until the rebuild's sign-off replaces it.
 
@@ -54,7 +54,7 @@ Release 1.0 is not made. The previous build passed both release runs (the tile w
 - Engine setup at SS was +3.4 ps on one input path in the previous build, `stim_valid` through five half adders of the skid buffer's count, behind the 450 ps stimulus budget. `repair_timing` finds no move there (`RSZ-0075`); the closing round upsizes the path's cells.
 - Engine views against flat timing (`tests/engine_abstract`): the check arcs now hold the capture clock's own early or late arrival (they took one mean lag per clock, which read `scan_in` setup 5.5 ps better than flat at SS), and the clock-to-output tables each output's own early and late arrival; the comparison passes on the previous build's final layout, every group within 1.8 ps ([record](runs/engine/views_against_flat.rst)); it has not yet run on the rebuild's views. The tile views read setup into the tiles 1.4 to 1.7 ps better than flat ([record](runs/tile/views_against_flat.rst)). The tile's early views (`flow/tile/early_views.tcl`, used by CI only) still take single values at an ideal edge.
 - The raw `frst_n` reaches the address-phase valid flag's capture enable; it is a crossing of scheme `other`, argued and exercised by bench `fabric_release`, but zero-delay simulation never shows metastability.
-- The four-state runs on the final netlist are zero-delay, and the netlist's `erst_n` sweep takes 135 of the RTL sweep's 360 cases; it passed on the previous build's netlist and has not yet run on the rebuild's ([record](runs/verification.rst)). Its check of `scan_out` in reset covers the tile chains' outputs `scan_out[15:0]` only, as the interface table defines them.
+- The four-state runs on the final netlist are zero-delay, and the netlist's `erst_n` sweep takes 135 of the RTL sweep's 360 cases; it passed on the previous build's netlist and on the rebuild's ([record](runs/verification.rst)). Its check of `scan_out` in reset covers the tile chains' outputs `scan_out[15:0]` only, as the interface table defines them.
 - Engine mutant `sle_sequencer.sv:438 outstanding_dropped[0]` (line 436 before commit 1bdecfc) stuck at 1 is now proved equivalent at the response port (`tests/mutant_equivalence`, proof `response_credit`) under the slave's busy rule, but `signoff` still counts it as a survivor; two more proofs show that the tile snapshot holds still through a response (`export_snapshot`, `response_snapshot`). The proofs leave `resp_data` outside valid cycles uncompared, and they end at the tile export pins: a beat read after `erst_n` falls carries 0 from the closed clamps and can still be taken up to E3, so the mutant, which reads some beats later, could send 0 where the sequencer sends tile values. The interface specification now says that such beats can carry 0 and that a response cut short by an engine reset must be discarded, and no test reaches that case ([record](runs/verification.rst)).
 - The bench workload meets the peak workload's two conditions exactly but is the quietest such graph; a busier graph raised tile power by 22% in a trial ([record](runs/power.rst)). The SRAMs are counted at 4.42 mW each by the kit's view plus the limits' macro power, against the plan's 1.6 mW, so the top's IR figures on `VDD` and `VSS` are pessimistic by that share.
 - Abutting engines east to west joins their M8 supply straps, which shorts `VDD_EV` rails of engines on separate regulators; north-south abutment is not possible with the present pins (integration notes).
