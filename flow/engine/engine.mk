@@ -133,7 +133,8 @@ engine-eco: engine-route
 engine-eco2: engine-eco
 	$(call engine_eco,eco2,5_eco,5_eco2)
 
-# Closing round: timing and slew repair of data cells, no clock net changed
+# Closing round: timing and slew repair of data cells, and late port registers
+# moved to an earlier leaf of the register tree
 engine-eco3: engine-eco2
 	@$(ENGINE_RUN) -n eco3 \
 		-i "$(ENGINE_BUILD)/5_eco2.odb flow/engine/eco.sh flow/engine/extract.tcl flow/engine/eco_common.tcl flow/engine/eco_hold.tcl flow/engine/eco_route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
