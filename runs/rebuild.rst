@@ -276,15 +276,38 @@ The register stands at (173.66, 96.66) um, 14.6 um from the driver of
 it about 30 ps earlier, to some 25 ps after the sign-off mean. The paths
 that it launches would then gain 30 ps of setup and lose up to 30 ps of
 hold, and in the flow's timing their worst hold slack at FF is 72.5 ps
-today. The capture from the first synchronizer flop gains hold. This move
-is not yet made. It belongs in the closing round, before its hold repair,
-so the closing round, the final stage and the sign-off must run again.
+today. The capture from the first synchronizer flop gains hold. The move
+belongs in the closing round, before its hold repair, so only the closing
+round, the final stage and the sign-off run again.
+
+Commit 7baf61e adds it to ``flow/engine/eco_hold.tcl``. A port register of
+``eclk`` that takes the edge more than 40 ps after the port registers' mean
+moves to the nearest leaf net within 25 um whose sinks take the edge within
+40 ps of that mean, and both clock nets join the patch. The flow's timing
+reads this register 67.8 ps after the mean, against 53.6 ps in sign-off,
+so 40 ps leaves room. A run of the round's repair alone (2 threads, on a
+copy of the second round's layout) gave::
+
+   eco: port register u_bridge.u_fabric_reset_eclk.sync_out$_DFF_P_: 561.1 ps against the port mean 493.3 at SS, from clknet_leaf_50_eclk_regs to clknet_leaf_41_eclk_regs (mean 531.6 ps, 15.2 um)
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   eco: 10 nets to route again
+
+The hold repair made the same 3 buffers as before, and the patch is the
+8 nets of the first closing round and the two clock nets. The closing round
+was then run again in the clone of 7baf61e, with the scan enable pin that
+stopped every round entered as freed for this patch (``eco.sh`` kept it,
+because the hash of the input database and the touched nets matched), and
+the engine's sign-off with ``--record`` follows it. The tile's sign-off was
+not run again for this, because its stages and views are unchanged.
 
 Because the sign-off failed, ``make signoff`` stopped before its own
 checks. The UPF check, scan shift, floorplan, threshold and four-state
 checks of ``make own-checks`` were run by hand on the final layout beside
 the sign-off and passed, the four-state run with the new netlist sweep
-(1,025 s for the whole check).
+(1,025 s for the whole check). The equivalence proofs, run by hand after them, stopped on an
+elaboration error in their last task, because the clone was moved to
+7baf61e while they ran and a proof file took its new include under them.
+Run again in the clone of 7baf61e, they passed in 752 s.
 The UPF check, which failed on the previous build, now finds every name and
 344 clamps isolating 344 tile outputs with nothing ahead of them::
 
@@ -294,8 +317,7 @@ The UPF check, which failed on the previous build, now finds every name and
 Not yet run
 -----------
 
-At this record's commit the equivalence proofs are running on the side,
-and flat timing and clock arrival, which read the sign-off's parasitics,
-have not run on this layout. The port-skew fix, a new closing round, final
-stage and sign-off, the views, the comparison of the engine's views with
-flat timing, and both release runs are still to come.
+At this record's commit the closing round is routing its patch again. The
+final stage, the engine's sign-off, flat timing and clock arrival on the
+new layout, the views, the comparison of the engine's views with flat
+timing, and both release runs are still to come.
