@@ -340,5 +340,14 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 0
      - 60,512 um2 (with tiles)
      - ``rebuild.rst``
+   * - engine, rebuild, closing round with the port-register move (7baf61e), final stage and sign-off with ``--record``
+     - sign-off, SIGNOFF PASS, 29 items
+     - +21.0 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 60,512 um2 (with tiles)
+     - ``rebuild.rst``
 
 ``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the closing ECO round of the clean-checkout build).

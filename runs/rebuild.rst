@@ -314,10 +314,24 @@ The UPF check, which failed on the previous build, now finds every name and
    upf: isolation ISO_EV: 344 cells isolate 344 outputs
    upf: PASS
 
+Sign-off after the port-register move
+-------------------------------------
+
+The closing round ran again in 4,550 s with one routing attempt, and the
+final stage in 150 s::
+
+   eco: port register u_bridge.u_fabric_reset_eclk.sync_out$_DFF_P_: 561.1 ps against the port mean 493.3 at SS, from clknet_leaf_50_eclk_regs to clknet_leaf_41_eclk_regs (mean 531.6 ps, 15.2 um)
+   == eco3 wns_SS_ps=21.0 hold_SS_ps=14.1 wns_FF_ps=259.8 hold_FF_ps=8.2 tns_ps=0.0 cells=126160 area_um2=60511.9 util_pct=69.4 touched_nets=10 freed_nets=1 drc=0 slew_violations=0 clock_slew_SS_ps=55.7
+
+The engine's sign-off with ``--record`` on that layout passed, and its
+figures are committed in ``runs/signoff.csv``::
+
+   PASS  clocks       24 of 24 items passed, 914 s
+   SIGNOFF PASS sle_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Not yet run
 -----------
 
-At this record's commit the closing round is routing its patch again. The
-final stage, the engine's sign-off, flat timing and clock arrival on the
-new layout, the views, the comparison of the engine's views with flat
-timing, and both release runs are still to come.
+Flat timing and clock arrival on the new layout, the other own checks again
+on it, the views, the comparison of the engine's views with flat timing,
+and both release runs are still to come.

@@ -6,9 +6,9 @@ kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emul
 
 The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engine's picture and its static IR maps (drawn by `scripts/ir_map.py` from sign-off's voltage tables) are of the engine's final layout of the clean-checkout build below: [runs/engine/sle_engine_ir_VDD.png](runs/engine/sle_engine_ir_VDD.png), [runs/engine/sle_engine_ir_VDD_EV.png](runs/engine/sle_engine_ir_VDD_EV.png) and [runs/engine/sle_engine_ir_VSS.png](runs/engine/sle_engine_ir_VSS.png).
 
-**Status: the current RTL and flow are not yet signed off at the engine level; the clean-checkout rebuild's engine sign-off fails on the port skew of one register (53.6 ps against 50 ps).** A formal proof written for the last surviving engine mutant found a fault in the sequencer: an ABORT taken in the settle phase's marker cycle left the marker's pass end running, so that a stop decision acted with no step running, set `CONVERGED` beside `ABORTED` and could send a whole response. Commit 1bdecfc fixes it, and the bench test `abort` now sweeps an ABORT over that cycle ([record](runs/verification.rst)). Commits b91ca39 to 79f5ed7 changed the flow at the causes of the previous build's open items: no repair on the nets between the tile outputs and their isolation clamps (UPF miss), the tile's check arcs as tables over the data edge with an edge limit at each tile input (the `scan_in` view was 79 ps optimistic, and five cells behind tile pins took edges over the kit's 320 ps limit), a clock driver copied at most once in the ECO rounds, and one ECO script for every round.
+**Status: the clean-checkout rebuild of the current RTL and flow gives SIGNOFF PASS at both levels (engine: 29 items, setup +21.0 ps at SS, hold +8.2 ps at FF, with the port-skew fix of commit 7baf61e); flat timing, clock arrival, the views and the release runs have not yet run on it.** A formal proof written for the last surviving engine mutant found a fault in the sequencer: an ABORT taken in the settle phase's marker cycle left the marker's pass end running, so that a stop decision acted with no step running, set `CONVERGED` beside `ABORTED` and could send a whole response. Commit 1bdecfc fixes it, and the bench test `abort` now sweeps an ABORT over that cycle ([record](runs/verification.rst)). Commits b91ca39 to 79f5ed7 changed the flow at the causes of the previous build's open items: no repair on the nets between the tile outputs and their isolation clamps (UPF miss), the tile's check arcs as tables over the data edge with an edge limit at each tile input (the `scan_in` view was 79 ps optimistic, and five cells behind tile pins took edges over the kit's 320 ps limit), a clock driver copied at most once in the ECO rounds, and one ECO script for every round.
 
-The rebuild runs as one `make -j2 signoff` in a fresh clone with an empty `build/` link. Its tile stages ran from commit 8b0c494 and their inputs are unchanged at c1053dd, so `make` reused them; the tile's views and its sign-off ran at b91ca39 and again at c1053dd, and the tile gave **SIGNOFF PASS** with 28 checks (outline goal included); with `--record` in the rebuild's `make signoff`, at 9e2d082 and again at 2cc923f, it gave SIGNOFF PASS with 27 checks, the record written and not compared. The engine's synthesis ran at c1053dd and its stages from the floorplan on run in the checkout of 79f5ed7, after the route stage of c1053dd stopped on a net that the UPF fix keeps from repair ([record](runs/rebuild.rst)). Its route stage, run again at 9e2d082 after the first one ended with its session, gave no DRC violation with setup -5.5 ps at SS and hold -3.9 ps at FF before the ECO rounds. The first ECO round stopped five times on a pin without an access point (`DRT-1231`) next to its patch, and its last attempt ended with its session. Commit 2cc923f keeps the freed pins for a rerun of the same patch, so the round ran again at 2cc923f and routed on its first attempt. The second round left setup +20.2 ps at SS and hold +8.2 ps at FF with no DRC violation, and it is the first round in which the copy-once rule for clock drivers acted. The closing round and the final stage followed, with setup +19.9 ps at SS, hold +8.2 ps at FF and no DRC violation on the flow's own timing. The engine's sign-off on that layout (`make signoff` at 4689dc1, stages of 2cc923f) fails on `clocks`: the port skew of `eclk` is 53.6 ps at SS against 50 ps, from one register, `u_bridge.u_fabric_reset_eclk.sync_out`, the last flop of scan chain 17 ahead of `scan_out[17]`. It sits on a leaf net of four sinks whose edge comes about 30 ps after that of the neighbouring leaves; every ECO round lists it as more than 40 ps late but none moves it. The run gave **SIGNOFF FAIL** with 28 items passed, setup +19.9 ps at SS, hold +8.2 ps at FF, DRC, LVS and IR (VDD 1.67%, VDD_EV 0.37%, VSS 1.31%) among them. The UPF check, scan shift, four-state runs (with the new netlist sweep), equivalence proofs, floorplan and threshold checks pass on the rebuild's final layout; flat timing and clock arrival have not run on it. Commit 7baf61e makes the closing ECO round move such a register to a nearby leaf that takes the edge earlier; a run of the round's repair alone on the second round's layout moved it to `clknet_leaf_41_eclk_regs`, and at this landing the closing round, the final stage and the engine's sign-off are running again in the same build folder. On this machine the engine's route stage takes about 2.7 hours and each ECO round about 1.4 to 1.6 hours, so the rebuild goes on from its stage stamps in the next session.
+The rebuild runs as one `make -j2 signoff` in a fresh clone with an empty `build/` link. Its tile stages ran from commit 8b0c494 and their inputs are unchanged at c1053dd, so `make` reused them; the tile's views and its sign-off ran at b91ca39 and again at c1053dd, and the tile gave **SIGNOFF PASS** with 28 checks (outline goal included); with `--record` in the rebuild's `make signoff`, at 9e2d082 and again at 2cc923f, it gave SIGNOFF PASS with 27 checks, the record written and not compared. The engine's synthesis ran at c1053dd and its stages from the floorplan on run in the checkout of 79f5ed7, after the route stage of c1053dd stopped on a net that the UPF fix keeps from repair ([record](runs/rebuild.rst)). Its route stage, run again at 9e2d082 after the first one ended with its session, gave no DRC violation with setup -5.5 ps at SS and hold -3.9 ps at FF before the ECO rounds. The first ECO round stopped five times on a pin without an access point (`DRT-1231`) next to its patch, and its last attempt ended with its session. Commit 2cc923f keeps the freed pins for a rerun of the same patch, so the round ran again at 2cc923f and routed on its first attempt. The second round left setup +20.2 ps at SS and hold +8.2 ps at FF with no DRC violation, and it is the first round in which the copy-once rule for clock drivers acted. The closing round and the final stage followed, with setup +19.9 ps at SS, hold +8.2 ps at FF and no DRC violation on the flow's own timing. The engine's sign-off on that layout (`make signoff` at 4689dc1, stages of 2cc923f) fails on `clocks`: the port skew of `eclk` is 53.6 ps at SS against 50 ps, from one register, `u_bridge.u_fabric_reset_eclk.sync_out`, the last flop of scan chain 17 ahead of `scan_out[17]`. It sits on a leaf net of four sinks whose edge comes about 30 ps after that of the neighbouring leaves; every ECO round lists it as more than 40 ps late but none moves it. The run gave **SIGNOFF FAIL** with 28 items passed, setup +19.9 ps at SS, hold +8.2 ps at FF, DRC, LVS and IR (VDD 1.67%, VDD_EV 0.37%, VSS 1.31%) among them. The UPF check, scan shift, four-state runs (with the new netlist sweep), equivalence proofs, floorplan and threshold checks pass on the rebuild's final layout; flat timing and clock arrival have not run on it. Commit 7baf61e makes the closing ECO round move such a register to a nearby leaf that takes the edge earlier; a run of the round's repair alone on the second round's layout moved it to `clknet_leaf_41_eclk_regs`, and the closing round run again with it (4,550 s, setup +21.0 ps, hold +8.2 ps, no DRC violation), the final stage and the engine's sign-off with `--record` then gave **SIGNOFF PASS** with 29 items; its figures are in `runs/signoff.csv`. On this machine the engine's route stage takes about 2.7 hours and each ECO round about 1.4 to 1.6 hours, so the rebuild goes on from its stage stamps in the next session.
 
 The engine figures below are from the previous build (clean checkout of bc127e5, closing round from the flow of 478d2d5), whose engine gave SIGNOFF PASS with 29 checks and passed its release run. That build has the RTL before 1bdecfc and the two hold buffers ahead of tile clamps, so it stands for the current design only as a reference until the rebuild's sign-off replaces it.
 
@@ -47,7 +47,7 @@ Release 1.0 is not made. The previous build passed both release runs (the tile w
 ## Open items
 
 - The engine rebuild of commit 79f5ed7 is not finished (above). Until its sign-off, the engine's figures in the targets table are those of the previous build and RTL.
-- The engine's sign-off on the rebuild fails on the port skew of `eclk` (53.6 ps at SS against 50 ps), from `u_bridge.u_fabric_reset_eclk.sync_out` alone, whose leaf net `clknet_leaf_50_eclk_regs` (four sinks) takes the edge about 30 ps after the neighbouring leaves. Commit 7baf61e moves such a register in the closing ECO round, before its hold repair, to the nearest leaf within 25 um whose sinks take the edge within 40 ps of the port registers' mean; here that is `clknet_leaf_41_eclk_regs`, about 30 ps earlier, which would leave it some 25 ps after the mean. The closing round, the final stage and the sign-off have not yet finished with it ([record](runs/rebuild.rst)). The closing round's list of port registers repeats that of the timing rounds in `flow/engine/eco.tcl`, because moving it into the shared ECO script would have rerun every round.
+- The engine's sign-off on the rebuild fails on the port skew of `eclk` (53.6 ps at SS against 50 ps), from `u_bridge.u_fabric_reset_eclk.sync_out` alone, whose leaf net `clknet_leaf_50_eclk_regs` (four sinks) takes the edge about 30 ps after the neighbouring leaves. Commit 7baf61e moves such a register in the closing ECO round, before its hold repair, to the nearest leaf within 25 um whose sinks take the edge within 40 ps of the port registers' mean; here that is `clknet_leaf_41_eclk_regs`, about 30 ps earlier, which would leave it some 25 ps after the mean. With it the rebuild's engine sign-off passes, every port register within 50 ps ([record](runs/rebuild.rst)). The closing round's list of port registers repeats that of the timing rounds in `flow/engine/eco.tcl`, because moving it into the shared ECO script would have rerun every round.
 - ECO rounds on a database that earlier ECO rounds routed stop the resizer with `RSZ-0074` (no global route tree for a net) on a few nets; the round routes such a net anew and goes on when it repeats. The previous closing round met it on net `_07557_` in its last slew repair; sign-off found no slew or capacitance violation.
 - An ECO round's detailed route can stop on `DRT-1231` (a pin without an access point) on an untouched net beside the patch, after up to an hour; `eco.sh` frees that net and routes again, at most ten times, and keeps the freed pins for a rerun of the same patch (commit 2cc923f). The rebuild's first round stopped five times on four pins and then routed on the first attempt of its rerun. A run of `pin_access` alone on the placed database gave those pins access points, so no check ahead of routing finds them yet ([record](runs/rebuild.rst)).
 - Each ECO round routes over the whole die (1.3 to 2.7 hours). Routing the touched nets alone, with the others held as special wires, took 15 minutes on the previous closing round and passed LVS, but sign-off's DRC found nine corner-to-corner spacing markers between new and held wires (M2.S.6, M3.S.6), because the router does not check that rule against special wires. A check with every net regular after each round, and a reroute of the nets in its markers, passed sign-off's DRC and LVS after six rounds, but took about 60 minutes against 75 for the whole die, so it is not landed ([record](runs/engine/eco_incremental_route.rst)).
