@@ -65,7 +65,7 @@ The plan was reviewed against the requirements, before design work and again aft
    * - DR-11
      - high
      - ``erst_n`` alone for a few cycles resets one side of the command queue, so old entries are replayed or a read returns the wrong word with OKAY.
-     - Replaced by the fix of DR-29: the queue and the read return are in the fabric reset's domain on both clocks, so an engine reset alone touches neither side. Minimum lengths in nanoseconds.
+     - Replaced by the fix of DR-29: the queue and the read return are in the fabric reset's domain on both clocks, so an engine reset alone touches neither side. Minimum lengths in cycles of the slower clock that each reset reaches, 20 ns at the nominal clocks.
      - bench ``resets``: each reset alone at 20 ns, in each cycle of a graph read and write; bench ``engine_reset_bus``
    * - DR-12
      - medium
@@ -180,7 +180,7 @@ The plan was reviewed against the requirements, before design work and again aft
    * - R-3
      - medium
      - A zero-wait write decided from ``ahb_hwdata`` has 2,000 - 1,000 - 1,000 - 60 = -60 ps for the decision.
-     - Every write takes one wait state, and the decision is registered.
+     - The value check of a register write is registered, so the write gets OKAY after one wait state, and ERROR after two where its value fails a check. A graph write is decided from its address phase.
      - signoff timing of the AHB-Lite ports, bench ``ahb``
    * - R-4
      - medium

@@ -179,7 +179,7 @@ A park runs as follows.
 3. The regulator drops ``rail_ack``, and it may take ``VDD_EV`` out of regulation no sooner than 10 ns later.
 4. When the engine has seen ``rail_ack`` low, ``POWER`` reads 0.
 
-The regulator must keep the four-phase order: ``rail_ack`` rises only after ``rail_req`` has risen, and falls only after ``rail_req`` has fallen, unless the rail fails. It must raise ``rail_ack`` only once ``VDD_EV`` is in regulation, and it must drop ``rail_ack`` at least 10 ns before ``VDD_EV`` leaves regulation, on a park and on any failure alike. If ``rail_ack`` falls while the tiles are on, the engine treats it as a rail fault. It turns isolation on and asserts the tile reset at once, drops ``rail_req``, cancels the step with its remaining response beats, and sets ``FAULT`` and ``ABORTED``. The 10 ns cover the synchronizer and the isolation register, so that the clamps hold before the rail fails. After an engine reset, and after a fault, ``rail_req`` is low and the engine counts as parked only once it has seen ``rail_ack`` low. In test mode ``rail_req`` is held high and isolation is off, so scan test needs ``VDD_EV`` on.
+The regulator must keep the four-phase order: ``rail_ack`` rises only after ``rail_req`` has risen, and falls only after ``rail_req`` has fallen, unless the rail fails. It must raise ``rail_ack`` only once ``VDD_EV`` is in regulation, and it must drop ``rail_ack`` at least 10 ns before ``VDD_EV`` leaves regulation, on a park and on any failure alike. If ``rail_ack`` falls while the tiles are on, the engine treats it as a rail fault. It turns isolation on and asserts the tile reset at once, drops ``rail_req``, cancels any step with the response beats not yet transferred, and sets ``FAULT`` and ``ABORTED``, also with no step running. The 10 ns cover the synchronizer and the isolation register, so that the clamps hold before the rail fails. After an engine reset, and after a fault, ``rail_req`` is low and the engine counts as parked only once it has seen ``rail_ack`` low. In test mode ``rail_req`` is held high and isolation is off, so scan test needs ``VDD_EV`` on.
 
 The engine sets no time limit on the regulator. ``POWER`` stays 1 until ``rail_ack`` rises and 3 until it falls. The engine answers each edge of ``rail_ack`` on the ``eclk`` edges below, counted from the first rising edge after the change. Each can come one edge later where the synchronizer's first stage goes metastable.
 
@@ -209,11 +209,11 @@ Clocks and resets
      - Serves
    * - engine clock
      - ``eclk``
-     - 1.0 GHz, 100 MHz in shift
+     - 1.0 GHz or slower, 100 MHz in shift
      - tiles, sequencer, crossbar, SRAMs, stimulus and response
    * - fabric clock
      - ``fclk``
-     - 500 MHz, asynchronous to ``eclk``, 100 MHz in shift
+     - 500 MHz or slower, asynchronous to ``eclk``, 100 MHz in shift
      - AHB-Lite slave, trace stages
 
 Both resets are asynchronous and active low, and each is synchronized inside into every clock that it resets.
@@ -229,15 +229,15 @@ Both resets are asynchronous and active low, and each is synchronized inside int
    * - engine reset
      - ``erst_n``
      - sequencer, step and control registers, crossbar, stimulus and response ports, and through the park state the tiles
-     - 20 ns
+     - 20 ``eclk`` cycles (20 ns at 1.0 GHz)
      - ``eclk``
    * - fabric reset
      - ``frst_n``
      - AHB-Lite slave and the host path to the graph store on both clocks
-     - 20 ns
+     - 10 ``fclk`` cycles (20 ns at 500 MHz)
      - ``eclk`` and ``fclk``
 
-At power-up, hold both resets low for at least 20 ns with both clocks running. The outputs are unknown until the synchronizers have settled: ``stim_ready`` and ``resp_valid`` for three ``eclk`` edges, ``rail_req`` for four, and the AHB-Lite outputs for three ``fclk`` edges. Neither reset clears the graph store or the trace bus. The interface document (Resets) gives what each reset does at the ports, cycle by cycle.
+While ``frst_n`` is low, the ``fclk`` period must be at least twice the ``eclk`` period, so that the command queue is cleared after its last ``eclk`` load. At power-up, hold both resets low for their minimum low times with both clocks running. The outputs are unknown until the synchronizers have settled: ``stim_ready`` and ``resp_valid`` for three ``eclk`` edges, ``rail_req`` for four, and the AHB-Lite outputs for three ``fclk`` edges. Neither reset clears the graph store or the trace bus. The interface document (Resets) gives what each reset does at the ports, cycle by cycle.
 
 The AHB-Lite master must share ``frst_n``, present no transfer while it is low, and hold ``ahb_hwdata`` through wait states. In a system with this slave alone, ``ahb_hready`` can be ``ahb_hreadyout`` itself. After a fabric reset, and after every step, read ``STATUS`` before you access the graph store or a step register, because only a ``STATUS`` read that shows no step running clears the slave's busy flag.
 
@@ -528,8 +528,8 @@ What the chip provides
 
 Around each engine the chip must provide:
 
-* ``eclk`` at 1.0 GHz and ``fclk`` at 500 MHz, asynchronous to each other, and 100 MHz on both in shift
-* ``erst_n`` and ``frst_n``, each low for at least 20 ns with its clocks running, both together at power-up
+* ``eclk`` at 1.0 GHz or slower and ``fclk`` at 500 MHz or slower, asynchronous to each other, with the ``fclk`` period at least twice the ``eclk`` period while ``frst_n`` is low, and 100 MHz on both in shift
+* ``erst_n`` low for at least 20 ``eclk`` cycles and ``frst_n`` for at least 10 ``fclk`` cycles, each with its clocks running, both together at power-up
 * an AHB-Lite master on ``fclk`` that shares ``frst_n``, a stimulus source and a response sink on ``eclk``, and the neighbour's trace bus on ``fclk``
 * a regulator for the engine's own ``VDD_EV`` that keeps the handshake above, with ``rail_ack`` dropped at least 10 ns before the rail leaves regulation
 * ``VDD`` at 0.7 V, always on, and a 16 um pad on each of the 35 bump sites, on the lattice whose origin is given above, held at 0.7 V at every pad because the engine's 3% starts there

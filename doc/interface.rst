@@ -82,7 +82,7 @@ Ports
      - shift
      - Scan chain outputs
 
-A beat on the stimulus or response port is transferred in every ``eclk`` cycle in which valid and ready are both high. ``stim_ready`` and ``resp_valid`` come straight from flip-flops, and ``resp_data`` is stable while ``resp_valid`` is high and ``resp_ready`` is low. In a step that no reset or rail fault cuts short, ``resp_valid`` stays high from the first response beat until the last has been transferred, whatever ``resp_ready`` does, so with ``resp_ready`` held high the beats are transferred on consecutive ``eclk`` edges.
+A beat on the stimulus or response port is transferred in every ``eclk`` cycle in which valid and ready are both high. ``stim_valid`` may fall, and ``stim_data`` change, in a cycle without a transfer. ``stim_ready`` and ``resp_valid`` come straight from flip-flops, and ``resp_data`` is stable while ``resp_valid`` is high and ``resp_ready`` is low. In a step that no reset or rail fault cuts short, ``resp_valid`` stays high from the first response beat until the last has been transferred, whatever ``resp_ready`` does, so with ``resp_ready`` held high the beats are transferred on consecutive ``eclk`` edges.
 
 Data formats
 ------------
@@ -209,13 +209,13 @@ The graph store address of record r (0 or 1) in word w (0 to 127) of SRAM s (0 f
      - A step is in progress
    * - 1
      - ``CONVERGED``
-     - The last step ended after an unchanged pass
+     - The last step stopped after an unchanged pass (set at the stop decision, before the response)
    * - 2
      - ``LIMIT``
-     - The last step stopped at ``PASS_LIMIT`` with every pass changed
+     - The last step stopped at ``PASS_LIMIT`` with every pass changed (set at the stop decision, before the response)
    * - 3
      - ``ABORTED``
-     - The last step ended with no response (ABORT, rail fault, or START while the tiles were not on)
+     - The last step ended with no response (ABORT, rail fault, or START while the tiles were not on), or a rail fault came after it or during its response
    * - 4
      - ``FAULT``
      - ``rail_ack`` fell while the tiles were on; cleared when an UNPARK is taken
@@ -249,9 +249,9 @@ A transfer gets ERROR when any of these holds:
 
 Neither reset adds an ERROR rule. The fabric reset makes the slave wait, and the engine reset leaves the slave and the host path running (see Resets).
 
-The slave keeps its own busy flag. The flag is set in the cycle in which a START write gets OKAY, and by the fabric reset, and it is cleared only when a ``STATUS`` read returns ``RUNNING`` = 0. You therefore read ``STATUS`` after a fabric reset, and poll it after a step, before you touch the graph store or a step register. "On" and "parked" above are the slave's view of ``POWER``, which follows the engine by a few ``fclk`` cycles. A ``STATUS`` read that returns ``POWER`` = 2 guarantees that a START written after it is taken, unless the rail fails in between.
+The slave keeps its own busy flag. The flag is set in the cycle in which a START write gets OKAY, and by the fabric reset, and it is cleared only when a ``STATUS`` read returns ``RUNNING`` = 0. You therefore read ``STATUS`` after a fabric reset, and poll it after a step, before you touch the graph store or a step register. "On" and "parked" above are the slave's view of ``POWER``, which follows the engine by a few ``fclk`` cycles. A ``STATUS`` read that returns ``POWER`` = 2 guarantees that a START written after it is taken, unless the rail fails or the engine is reset in between. The same holds for a PARK written after a read that returns ``POWER`` = 2, and for an UNPARK written after one that returns ``POWER`` = 0.
 
-Writes are posted. The checks of a register write depend on ``ahb_hwdata``, which arrives late in the data phase, so every register write has one wait state: the decision is registered in the first cycle of the data phase, and OKAY or the first cycle of ERROR follows. The master must hold ``ahb_hwdata`` through wait states, as AHB-Lite requires. A graph write is decided from its address phase and has no wait state. The engine carries out one graph write every two ``eclk`` cycles, as fast as the slave takes them at 500 MHz, so a burst of graph writes at the nominal clocks never fills the queue. An ERROR may be preceded by one or two wait states. A write that passes the checks gets OKAY as soon as it is placed in the command queue (8 entries in ``fclk`` and one output register in ``eclk``), and a full queue holds the bus with further wait states. Reads wait in their data phase until the engine returns the data. Commands are carried out in the order in which they got OKAY, so a read returns every earlier write, and a register write lands before a later START.
+Writes are posted. The checks of a register write depend on ``ahb_hwdata``, which arrives late in the data phase, so they are registered in the first cycle of the data phase. A register write gets OKAY after one wait state. ERROR follows one wait state where the address phase decides it (the first three rules above), and two where the written value decides it (the others). A transfer held at the end of a fabric reset waits one cycle more (see Fabric reset). The master must hold ``ahb_hwdata`` through wait states, as AHB-Lite requires. A graph write is decided from its address phase and has no wait state. The engine carries out one graph write every two ``eclk`` cycles, as fast as the slave takes them at 500 MHz, so a burst of graph writes at the nominal clocks never fills the queue. A write that passes the checks gets OKAY as soon as it is placed in the command queue (8 entries in ``fclk`` and one output register in ``eclk``), and a full queue holds the bus with further wait states. Reads wait in their data phase until the engine returns the data. Commands are carried out in the order in which they got OKAY, so a read returns every earlier write, and a register write lands before a later START.
 
 A graph write changes one record of a 64-bit word and keeps the other, also when two writes to one word follow back to back. A graph read returns the record as last written.
 
@@ -347,7 +347,7 @@ Power control
 
 ``rail_req`` rises only while ``rail_ack`` is seen low and falls only while it is seen high, except after the engine reset and after a rail fault. ``rail_ack`` is synchronized into ``eclk`` by two flip-flops. After the engine reset, ``rail_req`` is low, ``POWER`` is 3, and ``POWER`` becomes 0 once ``rail_ack`` has been seen low.
 
-If ``rail_ack`` falls while ``POWER`` is 2, or during the tile reset of step 2, the engine at once turns isolation on and asserts the tile reset, drops ``rail_req``, cancels any step with its remaining response beats (``resp_valid`` falls, even with ``resp_ready`` low), clears every register fed by a tile, sets ``FAULT`` and ``ABORTED``, and moves to ``POWER`` = 3. The board must drop ``rail_ack`` at least 10 ns before ``VDD_EV`` leaves regulation.
+If ``rail_ack`` falls while ``POWER`` is 2, or during the tile reset of step 2, the engine at once turns isolation on and asserts the tile reset, drops ``rail_req``, cancels any step with its remaining response beats (``resp_valid`` falls, even with ``resp_ready`` low), clears every register fed by a tile and moves to ``POWER`` = 3. It sets ``FAULT`` and ``ABORTED``, also with no step running, and leaves ``CONVERGED``, ``LIMIT`` and ``PASSES`` as they were. Beats transferred before ``resp_valid`` falls carry the end state, and the rest of the response is lost. The board must drop ``rail_ack`` at least 10 ns before ``VDD_EV`` leaves regulation.
 
 Isolation clamps every tile output low. Its enable is the sequencer's isolation register ORed with the raw ``erst_n`` pin, so it holds from power-up with no clock running. ``test_mode`` turns it off and holds ``rail_req`` high, so test needs ``VDD_EV`` on. The tile reset clears every node entry to value 0 at strength 0.
 
@@ -363,13 +363,15 @@ The engine has two reset pins, one for each side of the engine. The fabric reset
      - Minimum low time
      - Clocks that must run
    * - ``erst_n``
-     - 20 ns
+     - 20 ``eclk`` cycles (20 ns at 1.0 GHz)
      - ``eclk``
    * - ``frst_n``
-     - 20 ns
+     - 10 ``fclk`` cycles (20 ns at 500 MHz)
      - ``eclk`` and ``fclk``
 
-The minimum low times are set as follows. The fabric reset reaches the ``fclk`` side at the latest 4 ``fclk`` edges (8 ns) after the pin falls, and the ``eclk`` side at the latest 4 ``eclk`` edges (4 ns) after it, and it leaves both no earlier than 2 edges of their own clock after the pin rises. At 20 ns both sides of the command queue and of the read return are in reset together for at least 12 ns, six ``fclk`` edges, while each of their synchronizers needs one. The engine reset reaches its logic at the latest 5 ``eclk`` edges after the pin falls, and 20 ns leaves at least 15 edges of reset. The engine reset has nothing to clear in ``fclk``.
+Both clocks may run slower than nominal, and the minimum low times are counted in cycles of the clock named. While ``frst_n`` is low, the ``fclk`` period must be at least twice the ``eclk`` period, because the command queue clears its entries on the third ``fclk`` edge after the pin falls, and that must come after its last ``eclk`` load, on the third ``eclk`` edge.
+
+The minimum low times are set as follows. The fabric reset reaches the ``fclk`` side at the latest 4 ``fclk`` edges after the pin falls, and the ``eclk`` side at the latest 4 ``eclk`` edges after it, which at that ratio is no later. It leaves both no earlier than 2 edges of their own clock after the pin rises. With 10 ``fclk`` cycles both sides of the command queue and of the read return are therefore in reset together for more than 6 ``fclk`` cycles, which hold at least six ``fclk`` edges and twelve ``eclk`` edges, while each of their synchronizers needs one. The engine reset reaches its logic at the latest 5 ``eclk`` edges after the pin falls, and 20 cycles leave at least 15 edges of reset, while its logic needs one. The engine reset has nothing to clear in ``fclk``.
 
 In the timing below, En and Fn are the n-th rising ``eclk`` and ``fclk`` edges after the reset pin changes. Where a synchronizer's first stage goes metastable, every event given at En or Fn can come one edge later, and the two cases must both be accepted.
 
@@ -455,9 +457,9 @@ A register access that the engine carries out while it is in reset gets OKAY lik
    * - Any other read
      - Either the value before the reset or the reset value
 
-The slave's view of ``POWER`` follows the engine, so from a few ``fclk`` cycles after E4 the usual checks give ERROR to START and PARK (the tiles are not on) and to UNPARK (they are not parked until ``POWER`` reads 0). ABORT gets OKAY and has no effect. A START that got OKAY before the slave saw the reset and reaches the engine in reset has no effect.
+The slave's view of ``POWER`` follows the engine, so from a few ``fclk`` cycles after E4 the usual checks give ERROR to START and PARK (the tiles are not on) and to UNPARK (they are not parked until ``POWER`` reads 0). ABORT gets OKAY and has no effect. A START that got OKAY before the slave saw the reset and reaches the engine in reset has no effect. One that reaches it after the reset sets ``ABORTED``, because the tiles are not on.
 
-A step that an engine reset cancels ends without a response and leaves no flag behind. ``STATUS`` reads 0x60 (``RUNNING``, ``CONVERGED``, ``LIMIT``, ``ABORTED``, ``FAULT`` and ``PASSES`` all 0, ``POWER`` 3) during the reset and until ``rail_ack`` has been seen low after it, and 0 from then on. Response beats not accepted by E3 are lost, and so are the stimulus beats taken and the tile states. The slave's busy flag stays set until a ``STATUS`` read returns ``RUNNING`` = 0, which the first ``STATUS`` read does whose address phase is sampled after ``erst_n`` has fallen. You then unpark the tiles, write the step registers again and start a new step.
+A step that an engine reset cancels ends without a response and leaves no flag behind. ``STATUS`` reads 0x60 (``RUNNING``, ``CONVERGED``, ``LIMIT``, ``ABORTED``, ``FAULT`` and ``PASSES`` all 0, ``POWER`` 3) during the reset and until ``rail_ack`` has been seen low after it, and 0 from then on, except where a START or UNPARK still queued from before the reset takes effect after it. Response beats not accepted by E3 are lost, and so are the stimulus beats taken and the tile states. The slave's busy flag stays set until a ``STATUS`` read returns ``RUNNING`` = 0, which the first ``STATUS`` read does whose address phase is sampled after ``erst_n`` has fallen. You then unpark the tiles, write the step registers again and start a new step.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~

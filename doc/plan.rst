@@ -364,12 +364,12 @@ Every crossing between ``eclk`` and ``fclk`` has a bound of ``set_max_delay -ign
      - ``erst_n``
      - ``eclk``
      - sequencer, step and control registers, crossbar, pass reads of the graph store, stimulus and response ports, and through the park state the tiles
-     - 20 ns
+     - 20 ``eclk`` cycles
    * - fabric reset
      - ``frst_n``
      - ``fclk`` and ``eclk``
      - AHB-Lite slave, command queue and read return on both sides, the host's read-modify-write stages beside the SRAMs
-     - 20 ns
+     - 10 ``fclk`` cycles
    * - tile reset
      - tile port ``rst_n``
      - driven by the sequencer

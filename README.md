@@ -20,13 +20,13 @@ The engine figures below are from the previous build (clean checkout of bc127e5,
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, outline goal 6,258.4 um2 (the release run of the previous build passed too; the rebuild's is still to run) | `signoff run signoff/sle_tile.toml -j 3` in the rebuild's `make -j2 signoff`, clean checkout of c1053dd |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, outline goal 87,500 um2 (350 x 250 um); the release run (`--release`) gives SIGNOFF PASS, 30 checks | `signoff run signoff/sle_engine.toml --record` on the closing ECO round of the clean build, flow of 478d2d5, [record](runs/clean_build.rst) |
 | Tile setup at SS and hold at FF | no violation | +22.1 ps and +4.9 ps, both modes; tile IR 0.25%, power 3.83 mW | tile sign-off run of the rebuild |
-| Engine setup and hold, every mode | no violation | setup +3.4 ps at SS (`stim_valid` to the skid buffer's count), hold +9.9 ps at FF, in func, evoff and shift at SS, TT and FF; the raw `frst_n` path of the previous outline is gone (DR-25) | engine sign-off run above |
+| Engine setup and hold, every mode | no violation | setup +3.4 ps at SS (`stim_valid` to the skid buffer's count), hold +9.9 ps at FF, in func, evoff and shift at SS, TT and FF, estimates on every path through an SRAM; the raw `frst_n` path of the previous outline is gone (DR-25) | engine sign-off run above |
 | Tile cells | about 26,000 (limit 52,000) | 22,497 synthesized, 20,752 in the final layout | tile sign-off run; `scripts/cell_count.tcl` |
 | Engine top cells | about 15,000 (limit 30,000) | 23,959 synthesized (sign-off's count); 31,833 logic cells in the final layout with the trees, buffers and repair | engine sign-off run; `scripts/cell_count.tcl` |
 | Whole engine | about 223,000 instances | 197,849 logic cells (eight tiles and the top), 523,762 with taps, fillers and decaps, and 16 SRAMs | `scripts/cell_count.tcl` on both final databases |
 | SLVT share | at most 25% | 0% at both levels (LVT and RVT only) | `scripts/vt_mix.tcl`, on both final databases |
 | Static IR, tile | 0.5% at measured power | 0.25% (1.76 mV) | tile sign-off run |
-| Static IR, engine top | 1.9% at measured power | VDD 1.66% (11.6 mV), VDD_EV 0.37% (2.59 mV), VSS 1.31% (9.16 mV), with every tile's own power, on the one 50 um bump lattice | engine sign-off run above |
+| Static IR, engine top | 1.9% at measured power | VDD 1.66% (11.6 mV) and VSS 1.31% (9.16 mV), both estimates, VDD_EV 0.37% (2.59 mV), with every tile's own power, on the one 50 um bump lattice | engine sign-off run above |
 | Port skew of `eclk` | at most 50 ps | 37.5 ps at SS, 35.8 ps at FF (59.1 ps before the register tree's driver copies) | engine sign-off run above |
 | Record write to a later read | at most 4 cycles | 1 cycle (the next group) | design, held by the reference model |
 | Boundary value to destination | at most 5 cycles | 5 cycles from the beat select | design, bench `boundary` |
@@ -37,6 +37,8 @@ The engine figures below are from the previous build (clean checkout of bc127e5,
 | Flat timing across tile pins, every mode, SS and FF | no violation | passes in func, evoff and shift: setup +216.6 ps at SS, hold +85.7 ps at SS and +20.3 ps at FF | `tests/flat_timing/run.sh` on the final layout with sign-off's parasitics |
 | Tile against spine register arrival | mean within 30 ps for every copy | passes: every copy's mean within 5.0 ps of the spine's at SS (-5.0 to 0.0 ps) and 6.1 ps at FF (-2.7 to +6.1 ps) | `tests/clock_arrival/run.sh` on the final layout |
 | Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | pass at both levels: engine 99.0% lines, 97.9% branches, 29 of 30 mutants caught (the survivor proved equivalent by `tests/mutant_equivalence`) and 20 of 20 control mutants on the RTL of 1bdecfc; tile 28 of 30 and 19 of 20 | engine: CI of commit 64d264d; tile: [record](runs/verification.rst) |
+
+The figures marked as estimates rest on the kit's SRAM, `fakeram7_128x64`, which has a typical view only. Every path through it is timed from that view with its delays derated by 10% each way, and its power in the IR check (4.42 mW an SRAM) is that view's power plus the 1.6 mW that the limits add to each instance.
 
 `NODES` is 160, the top of its accepted range, because 128 entries gave 17,674 tile cells against the plan's 26,000. No logic was added to reach the planned size.
 
