@@ -41,11 +41,44 @@ run_check tile_place make --no-print-directory tile-place THREADS=8
 run_check tile_early signoff_partial build/ci/tile-early.verdict \
   signoff/sle_tile.toml --early build/tile/3_place.odb
 
-# Engine synthesis on views of the placed tile, and its early sign-off on the netlist
+# Engine synthesis and early sign-off on views of the placed tile
+tile_views=build/tile/early_views
 run_check tile_early_views make --no-print-directory tile-early-views THREADS=8
-run_check engine_synth make --no-print-directory engine-synth THREADS=8 ENGINE_TILE_VIEWS=build/tile/early_views
-run_check engine_early signoff_partial build/ci/engine-early.verdict \
-  signoff/sle_engine.toml --early build/engine/1_synth.v
+run_check engine_synth make --no-print-directory engine-synth THREADS=8 ENGINE_TILE_VIEWS=$tile_views
+
+# Fail on a missing tile view. Without its Liberty the early run still passes
+# but leaves every path into and out of the tiles unjudged, and without its LEF
+# it takes the tile's RTL ports.
+engine_early() {
+  local view
+  for view in sle_tile.lef sle_tile_SS.lib sle_tile_TT.lib sle_tile_FF.lib; do
+    if [ ! -s "$tile_views/$view" ]; then
+      echo "missing tile view $tile_views/$view"
+      return 1
+    fi
+  done
+  echo "engine early: tile views from $tile_views"
+  signoff_partial build/ci/engine-early.verdict \
+    signoff/sle_engine.toml --early build/engine/1_synth.v -D tile_views=$tile_views || return 1
+  echo "engine early: tile views that the run read"
+  grep -o "\"$tile_views/[^\"]*\"" build/signoff/sle_engine.early/report.json
+  echo "engine early: what the run judged"
+  python3 - build/signoff/sle_engine.early/report.json <<'PYTHON'
+import json
+import sys
+report = json.load(open(sys.argv[1]))
+for check in ("constrained", "exceptions"):
+    entry = report["checks"][check]
+    for item in entry["items"]:
+        print(f"{check} {item['name']}: {item['text']}")
+    for note in entry["notes"]:
+        print(f"{check} note: {note}")
+PYTHON
+}
+run_check engine_early engine_early
+
+# Show the tile views that the engine's early run read and what it judged
+sed -n '/^engine early: tile views that/,$p' build/ci/engine_early.log | sed 's/^/  /'
 
 # Floorplan and scan targets of the placed tile
 run_check floorplan_targets openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl

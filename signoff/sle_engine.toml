@@ -4,6 +4,11 @@ include = ["signoff/sle_engine.limits.toml", "signoff/sle_engine.sources.toml"]
 design = "designs/sle_engine.json"
 patience = 3
 
+# Tile views of the final layout. The early run in CI sets tile_views to the
+# placed tile's views (build/tile/early_views).
+[vars]
+tile_views = "build/tile/views"
+
 [files]
 synth = "build/engine/1_synth.v"
 odb = "build/engine/6_final.odb"
@@ -27,9 +32,9 @@ sdc = ["flow/engine/sle_engine_shift.sdc"]
 # hardened tile, eight copies
 [[macro]]
 name = "sle_tile"
-lef = "build/tile/views/sle_tile.lef"
+lef = "$tile_views/sle_tile.lef"
 gds = "build/tile/6_final.gds"
-lib = { slow = "build/tile/views/sle_tile_SS.lib", typical = "build/tile/views/sle_tile_TT.lib", fast = "build/tile/views/sle_tile_FF.lib" }
+lib = { slow = "$tile_views/sle_tile_SS.lib", typical = "$tile_views/sle_tile_TT.lib", fast = "$tile_views/sle_tile_FF.lib" }
 
 # graph store
 [[macro]]

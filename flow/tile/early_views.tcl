@@ -1,4 +1,4 @@
-# Tile views from the placed database
+# Tile views from the placed database, one corner a session
 
 source flow/common/setup.tcl
 set build $::env(TILE_BUILD_DIR)

@@ -108,5 +108,5 @@ tile-early-views: tile-place
 	@$(TILE_RUN) -n early_views \
 		-i "$(TILE_BUILD)/3_place.odb flow/tile/early_views.tcl $(TILE_SDC) $(TILE_COMMON)" \
 		-s "$(TILE_VT)" \
-		-o "$(addprefix $(TILE_BUILD)/early_views/sle_tile,.lef _SS.lib _FF.lib)" \
-		-- sh -c 'for corner in SS FF; do VIEW_CORNER=$$corner $(TILE_OPENROAD) flow/tile/early_views.tcl || exit 1; done'
+		-o "$(addprefix $(TILE_BUILD)/early_views/sle_tile,.lef _SS.lib _TT.lib _FF.lib)" \
+		-- sh -c 'for corner in SS TT FF; do VIEW_CORNER=$$corner $(TILE_OPENROAD) flow/tile/early_views.tcl || exit 1; done'

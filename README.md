@@ -70,7 +70,7 @@ You need the machine image's tools: the `signoff` command (the project's sign-of
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, testbench, coverage and mutants under `signoff`; the tile flow through placement; early sign-off of both levels; floorplan and scan targets |
+| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, testbench, coverage and mutants under `signoff`; the tile flow through placement; early sign-off of the placed tile, and of the engine's netlist on that tile's early views; floorplan and scan targets |
 | `make bench` | the testbench on the RTL under the sign-off rules |
 | `make tile` | the tile from RTL to GDS and its views |
 | `make engine` | the engine top from RTL to GDS |
