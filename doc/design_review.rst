@@ -190,8 +190,8 @@ The plan was reviewed against the requirements, before design work and again aft
    * - R-5
      - low
      - ABORT near the stop decision or during the stimulus phase had no stated outcome.
-     - ABORT taken before the stop decision wins. During stimulus it ends the step at once, and beats taken stay.
-     - bench ``abort``: while idle, during passes, in the stimulus and in the response
+     - ABORT taken before the stop decision wins. During stimulus it closes the port, and every beat transferred, one in the ABORT's own cycle included, reaches its import slots before the step ends.
+     - bench ``abort``: while idle, during passes, in the stimulus and in the response, and the last stimulus beat offered 0 to 20 cycles after an ABORT write
    * - R-6
      - low
      - A read whose address phase came just after ``erst_n`` fell was promised to be held, but gets ERROR.

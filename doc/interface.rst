@@ -255,7 +255,7 @@ Writes are posted. The checks of a register write depend on ``ahb_hwdata``, whic
 
 A graph write changes one record of a 64-bit word and keeps the other, also when two writes to one word follow back to back. A graph read returns the record as last written.
 
-A START that the engine finds with the tiles not on (after a rail fault between the check and the command, or behind a PARK in the queue) ends the step at once with ``ABORTED`` = 1. A PARK or UNPARK that the engine finds in the wrong state has no effect. An ABORT that the engine takes before the stop decision of the last pass wins over convergence and the pass limit (``CONVERGED`` and ``LIMIT`` stay 0, and no response is sent). An ABORT taken during the stimulus phase ends the step at once, ``stim_ready`` falls, and the beats already taken stay in their import slots. An ABORT taken after the stop decision, or with no step running, has no effect.
+A START that the engine finds with the tiles not on (after a rail fault between the check and the command, or behind a PARK in the queue) ends the step at once with ``ABORTED`` = 1. A PARK or UNPARK that the engine finds in the wrong state has no effect. An ABORT that the engine takes before the stop decision of the last pass wins over convergence and the pass limit (``CONVERGED`` and ``LIMIT`` stay 0, and no response is sent). An ABORT taken during the stimulus phase closes the stimulus port, so ``stim_ready`` is low from the next ``eclk`` edge. Every beat transferred up to and including the ABORT's cycle is written into its import slots, and the step ends one or two ``eclk`` cycles after the ABORT. An ABORT taken after the stop decision, or with no step running, has no effect.
 
 A step
 ------
@@ -266,7 +266,7 @@ A START clears ``CONVERGED``, ``LIMIT``, ``ABORTED`` and ``PASSES`` and sets ``R
 2. Passes. Pass 1 starts after every stimulus beat has been written. In each pass every SRAM reads words 0 to ``PASS_WORDS`` - 1 in order, so each tile takes four records a cycle, and passes follow each other with no idle cycle. Exchange phases 0 to ``EXCHANGE_PHASES`` - 1 run during every pass.
 3. Stop. The passes stop after the first pass that changed no node in any tile (``CONVERGED`` = 1), after pass ``PASS_LIMIT`` (``LIMIT`` = 1 unless that pass was unchanged), or after an ABORT.
 4. Response. After a convergence or limit stop, the engine sends exactly ``RESP_BEATS`` beats in order. Beat j is export beat ``RESP_SOURCE[j]`` (bits 1:0) of tile ``RESP_SOURCE[j]`` (bits 4:2), taken from the state in which the last counted pass ended.
-5. End. ``RUNNING`` falls when the last response beat has been accepted, or at once after an abort with no response.
+5. End. ``RUNNING`` falls when the last response beat has been accepted, or when an abort ends the step with no response.
 
 ``PASSES`` counts passes as they complete, and a pass that the stop cuts short is not counted.
 

@@ -94,6 +94,7 @@ module sle_engine
   logic stim_pop;
   logic stim_open;
   logic [5:0] stim_beats;
+  logic stim_close;
   logic stim_flush;
 
   logic [TILES*BEAT_BITS-1:0] tile_export;
@@ -205,6 +206,7 @@ module sle_engine
     .stim_pop(stim_pop),
     .stim_open(stim_open),
     .stim_beats(stim_beats),
+    .stim_close(stim_close),
     .stim_flush(stim_flush),
     .resp_taken(resp_taken),
     .resp_flush(resp_flush)
@@ -247,6 +249,7 @@ module sle_engine
     .stim_ready(skid_ready),
     .open(stim_open),
     .beats(stim_beats),
+    .close(stim_close),
     .flush(stim_flush),
     .head_valid(stim_head_valid),
     .head_data(stim_head_data),

@@ -39,6 +39,7 @@ module sle_sequencer
   output logic stim_pop,
   output logic stim_open,
   output logic [5:0] stim_beats,
+  output logic stim_close,
   output logic stim_flush,
 
   input  logic resp_taken,
@@ -119,6 +120,7 @@ module sle_sequencer
   logic aborted_q;
   logic [7:0] passes_q;
   logic abort_pending_q;
+  logic stim_abort_q;
   logic [5:0] stim_count_q;
   logic [1:0] settle_count_q;
   logic start_go;
@@ -128,6 +130,7 @@ module sle_sequencer
   logic in_passes;
   logic in_response;
   logic stim_done;
+  logic stim_drained;
   logic marker;
   logic abort_now;
   logic step_end;
@@ -406,7 +409,7 @@ module sle_sequencer
   // take stimulus beats in order
   assign stim_target = stim_target_q[stim_count_q[4:0]];
   assign stim_pop = in_stim & stim_head_valid & (stim_count_q != stim_beats_q);
-  assign stim_done = in_stim & (stim_count_q == stim_beats_q);
+  assign stim_done = in_stim & (stim_count_q == stim_beats_q) & ~stim_abort_q;
 
   // Wait until the last stimulus beat has been written into its tile, then
   // issue the lone snapshot marker. An ABORT in that cycle ends the step, and
@@ -414,8 +417,14 @@ module sle_sequencer
   // decision with no step running.
   assign marker = in_settle & (settle_count_q == 2'd3) & ~abort_now;
 
-  // abort the stimulus phase at once, the passes at the end of the pass in progress
-  assign abort_now = abort_cmd & (in_stim | in_settle);
+  // An ABORT in the stimulus phase closes the port at once, but the step ends
+  // only when the skid is empty or every owed beat is popped, because a beat
+  // can be transferred in the ABORT's own cycle and must still reach its
+  // import slots. The step stays in the stimulus phase until then. The passes
+  // end at the end of the pass in progress.
+  assign stim_close = abort_cmd & in_stim;
+  assign stim_drained = in_stim & stim_abort_q & (~stim_head_valid | (stim_count_q == stim_beats_q));
+  assign abort_now = (abort_cmd & in_settle) | stim_drained;
 
   // stop decision, four cycles after the pass end
   assign decide = end_delay_q[9];
@@ -448,6 +457,7 @@ module sle_sequencer
       aborted_q <= 1'b0;
       passes_q <= '0;
       abort_pending_q <= 1'b0;
+      stim_abort_q <= 1'b0;
       stim_count_q <= '0;
       settle_count_q <= '0;
       issuing_q <= 1'b0;
@@ -462,6 +472,7 @@ module sle_sequencer
       running_q <= 1'b0;
       aborted_q <= 1'b1;
       abort_pending_q <= 1'b0;
+      stim_abort_q <= 1'b0;
       issuing_q <= 1'b0;
       initial_pending_q <= 1'b0;
       outstanding_q <= '0;
@@ -487,6 +498,9 @@ module sle_sequencer
         step_q <= STEP_IDLE;
         running_q <= 1'b0;
         aborted_q <= 1'b1;
+        stim_abort_q <= 1'b0;
+      end else if (stim_close) begin
+        stim_abort_q <= 1'b1;
       end else if (stim_done) begin
         step_q <= STEP_SETTLE;
         settle_count_q <= '0;
@@ -668,6 +682,6 @@ module sle_sequencer
   assign resp_flush = fault_event;
   assign stim_open = start_go;
   assign stim_beats = stim_beats_q;
-  assign stim_flush = abort_now | fault_event;
+  assign stim_flush = fault_event;
 
 endmodule

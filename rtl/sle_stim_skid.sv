@@ -12,6 +12,7 @@ module sle_stim_skid (
 
   input  logic open,
   input  logic [5:0] beats,
+  input  logic close,
   input  logic flush,
 
   output logic head_valid,
@@ -47,7 +48,7 @@ module sle_stim_skid (
   // count the beats still allowed in this step
   always_comb begin
     remaining_next = remaining_q - {5'd0, accept};
-    if (flush) begin
+    if (flush | close) begin
       remaining_next = '0;
     end else if (open) begin
       remaining_next = beats;
@@ -57,7 +58,7 @@ module sle_stim_skid (
   // Decide from the count before the decrement, so that stim_valid reaches
   // ready_q through a select and not through the subtractor.
   always_comb begin
-    if (flush) begin
+    if (flush | close) begin
       beats_left = 1'b0;
     end else if (open) begin
       beats_left = beats != '0;

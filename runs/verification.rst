@@ -26,7 +26,7 @@ Testbench runs
    * - ``boundary``
      - ``PASS_WORDS`` 7, 8, 9, 129 refused and 10, 128 taken, import seen from group k + 7, pass limit 255, long response stalls
    * - ``abort``
-     - ABORT while idle, during passes, during the stimulus and during the response
+     - ABORT while idle, during passes, during the stimulus and during the response, in the marker cycle, and against the transfer of the last stimulus beat
 
 Figures
 -------
@@ -269,3 +269,30 @@ Five directed cases were added to the ``basic`` and ``resets`` runs: drivers of 
    BENCH FAIL [ 19495.350 ns] fabric reset alone: 156 of 156 graph writes got OKAY before STATUS showed RUNNING 0
 
 The slave cleared its busy flag on a fabric reset while the engine went on with the step. The flag now sets on the fabric reset, as the interface document says, and every run passes again.
+
+Stimulus beat in the ABORT's cycle
+----------------------------------
+
+The bench test ``abort`` ends with a sweep of the last stimulus beat against an ABORT. In each of 21 rounds, tile 0's four import beats are filled by one step, a second step takes beat 0 of two, ABORT is written 5 cycles later, and beat 1 is offered 0 to 20 ``eclk`` cycles after the write starts. A third step with no stimulus copies the import slots to export slots through always-on records, and its four response beats must show beat 1 wherever the port transferred it, and the fill step's beat elsewhere. On the RTL of commit 41ac517 it failed only where the transfer and the ABORT's arrival at the sequencer fall in one cycle (offset 11, every seed tried)::
+
+   BENCH FAIL [ 17097.600 ns] abort last beat, offset 11, beat 1 transferred, read back: import beat 2 of tile 0
+       seen     1@2 0@3 X@2 0@6 0@4 X@6 X@3 X@1 (the fill step's beat)
+       expected X@4 X@6 X@6 X@6 0@6 1@3 0@4 1@3 (beat 1 of the aborted step)
+
+The sequencer flushed the skid buffer at the edge at which the ABORT arrived, and the skid buffer took the beat at that edge, because ``stim_ready`` had been high through the cycle. The beat was never popped. The fix closes the skid buffer on the ABORT (its count goes to 0, so ``stim_ready`` is low from the next edge) without clearing its entries, and the step stays in the stimulus phase until the skid buffer is empty or every owed beat is popped. The step now ends one or two cycles after the ABORT, and the flush is left to the rail fault. The close signal enters the skid buffer's ready decision where the flush did, so the ``stim_valid`` path is no longer than before.
+
+A first version ended the step on an empty skid buffer alone and kept the move to the settle phase. Both engine proofs of ``tests/mutant_equivalence`` failed on it (``response_credit`` by induction, ``response_snapshot`` in bmc), where ``stim_head_valid``, a free input of the proofs, stayed high after the last pop: the step moved to the settle phase with the abort pending, the marker went out, and the pending abort later ended the step with a pass end in flight. The landed version also ends the drain when every owed beat is popped, acts only in the stimulus phase, and keeps the step out of the settle phase while the abort is pending. The first version passed the bench; the proofs, not the bench, found its fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, on the fixed RTL
+     - Result
+   * - ``signoff run signoff/sle_engine.toml --only lock,design,bench``
+     - design 14 of 14, bench 16 of 16 (the sweep: beat 1 transferred up to offset 11 and refused from offset 12, every read-back as expected)
+   * - ``tests/mutant_equivalence/run.sh``, all six proofs
+     - PASS (``response_credit`` prove 14 s, bmc 82 s; ``response_snapshot`` prove 2 s)
+   * - ``signoff run signoff/sle_engine.toml --only coverage,mutants``
+     - lines 99.03%, branches 97.89%; 29 of 30 mutants caught (the survivor is the response credit mutant that ``tests/mutant_equivalence`` proves equivalent) and 20 of 20 control mutants
+
+The sweep covers the last beat of a two-beat step at the nominal clocks. It does not reach an ABORT that meets an earlier beat while more beats are owed, nor a skid buffer that holds two beats when the ABORT arrives. No bench run fills the second entry of the skid buffer (its tail write, ``rtl/sle_stim_skid.sv`` line 102, is the one uncovered branch there), because the sequencer pops every cycle in the stimulus phase.

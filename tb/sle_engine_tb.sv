@@ -2911,6 +2911,145 @@ module sle_engine_tb;
       end
     endtask
 
+    // import beat as the copying records of test_abort_last_beat leave it in an export beat
+    function automatic logic [39:0] copied_beat(logic [39:0] beat);
+      logic [39:0] copy;
+      for (int i = 0; i < 8; i++) begin
+        copy[5 * i +: 5] = {(beat[5 * i + 2 +: 3] > 3'd6) ? 3'd6 : beat[5 * i + 2 +: 3], state_value(beat[5 * i +: 5])};
+      end
+      return copy;
+    endfunction
+
+    // Strengths start at 1, because a drive at strength 0 merges with the old export value.
+    function automatic logic [39:0] copy_source_beat(logic [39:0] avoid);
+      logic [39:0] beat;
+      do begin
+        for (int i = 0; i < 8; i++) beat[5 * i +: 5] = make_state(rand_range(0, 3), rand_range(1, 7));
+      end while (copied_beat(beat) == copied_beat(avoid));
+      return beat;
+    endfunction
+
+    // Runs after test_abort_marker, with the tiles on. Each round offers the last of two
+    // stimulus beats 0 to 20 cycles after an ABORT write starts, so that in one round the
+    // beat is transferred in the cycle in which the ABORT reaches the sequencer. A step
+    // without stimulus then copies the import slots of tile 0 into its export slots.
+    task automatic test_abort_last_beat();
+      logic [31:0] status;
+      logic [39:0] slots [4];
+      logic [39:0] wanted;
+      logic [39:0] fill_beat;
+      string expected_source [4];
+      string label;
+      bit taken;
+      real abort_time;
+      int last_taken;
+      int first_missed;
+      int missed;
+
+      note("abort last beat: load records that copy every import slot to an export slot");
+      clear_graph_model();
+      for (int t = 0; t < TILES; t++) begin
+        for (int w = 0; w < 16; w++) begin
+          put(t, w, 0, 2 * w, 2 * w, 32 + 2 * w, 6, ALWAYS);
+          put(t, w, 1, 2 * w + 1, 2 * w + 1, 33 + 2 * w, 6, ALWAYS);
+        end
+      end
+      load_words(0, 31);
+      default_routing();
+      stim_target[0] = 5'd1;
+      stim_target[1] = 5'd2;
+      stim_target[2] = 5'd0;
+      stim_target[3] = 5'd3;
+      load_step_registers(16, 2, 4, 4, 0, export_select, import_source, stim_target, resp_source);
+      for (int k = 0; k < 4; k++) slots[k] = '0;
+
+      last_taken = -1;
+      first_missed = -1;
+      missed = 0;
+      for (int offset = 0; offset <= 20; offset++) begin
+
+        // fill the four import beats of tile 0
+        set_register(ADDR_STIM_BEATS, 4);
+        stimulus.delete();
+        for (int j = 0; j < 4; j++) stimulus.push_back(copy_source_beat(slots[stim_target[j][1:0]]));
+        run_step($sformatf("abort last beat, offset %0d, fill", offset));
+        for (int j = 0; j < 4; j++) slots[stim_target[j][1:0]] = stimulus[j];
+
+        // take beat 0, then offer beat 1 offset cycles after the ABORT write starts
+        set_register(ADDR_STIM_BEATS, 2);
+        stimulus.delete();
+        stimulus.push_back(copy_source_beat(slots[1]));
+        stimulus.push_back(copy_source_beat(slots[2]));
+        start_step(100, 0, 0);
+        resp_open = 0;
+        resp_outstanding = 0;
+        stim_queue.push_back(stimulus[0]);
+        for (int i = 0; i < 400 && stim_seen.size() < 1; i++) eclk_cycles(1);
+        eclk_cycles(5);
+        edge_stim_taken = 0;
+        edge_log = 1;
+        fork
+          ahb_write(ADDR_CTRL, CMD_ABORT);
+          begin
+            eclk_cycles(offset);
+            stim_queue.push_back(stimulus[1]);
+          end
+        join
+        abort_time = ahb_results[0].address_time;
+        eclk_cycles(30);
+        edge_log = 0;
+        wait_idle(status);
+        taken = edge_stim_taken == 1;
+        if (taken) begin
+          note($sformatf("abort last beat: offset %0d, beat 1 transferred %0d eclk cycles after the ABORT's address phase, STATUS %s",
+                         offset, int'((stim_last_time - abort_time) / eclk_period), status_text(status)));
+        end else begin
+          note($sformatf("abort last beat: offset %0d, beat 1 not transferred, STATUS %s", offset, status_text(status)));
+        end
+        if (stim_seen.size() < 1 || edge_stim_taken != stim_seen.size() - 1) begin
+          fail($sformatf("abort last beat: offset %0d, %0d stimulus beats counted by the source and %0d handshakes at eclk edges after beat 0",
+                         offset, stim_seen.size(), edge_stim_taken));
+        end
+        if (!status[3] || status[1] || status[2] || status[4] || status[6:5] != 2 || status[15:8] > 1) begin
+          fail($sformatf("abort last beat: offset %0d, STATUS %s after the ABORT", offset, status_text(status)));
+        end
+        if (resp_seen.size() != 0) fail($sformatf("abort last beat: offset %0d, response beats sent", offset));
+        model_cut_step(stim_seen.size(), status[15:8]);
+        withdraw_stimulus();
+        fill_beat = slots[2];
+        slots[1] = stimulus[0];
+        if (taken) begin
+          slots[2] = stimulus[1];
+          last_taken = offset;
+        end else begin
+          missed++;
+          if (first_missed < 0) first_missed = offset;
+        end
+
+        // copy the import slots out, against the model and against the beats themselves
+        expected_source = '{"the fill step's beat", "beat 0 of the aborted step", "the fill step's beat", "the fill step's beat"};
+        if (taken) expected_source[2] = "beat 1 of the aborted step";
+        set_register(ADDR_STIM_BEATS, 0);
+        label = $sformatf("abort last beat, offset %0d, beat 1 %s, read back", offset, choose(taken, "transferred", "not transferred"));
+        run_step(label);
+        for (int k = 0; k < 4 && k < resp_seen.size(); k++) begin
+          wanted = copied_beat(slots[k]);
+          if (resp_seen[k] !== wanted) begin
+            fail($sformatf("%s: import beat %0d of tile 0\n    seen     %s%s\n    expected %s (%s)", label, k, beat_text(resp_seen[k]),
+                           choose(k == 2 && taken && resp_seen[k] === copied_beat(fill_beat), " (the fill step's beat)", ""),
+                           beat_text(wanted), expected_source[k]));
+          end
+        end
+      end
+
+      note($sformatf("abort last beat: beat 1 transferred up to offset %0d, first refused at offset %0d, %0d of 21 offsets refused",
+                     last_taken, first_missed, missed));
+      if (last_taken < 0 || first_missed < 0 || first_missed != last_taken + 1) begin
+        fail($sformatf("abort last beat: the offsets do not span the ABORT's arrival once (last transfer at %0d, first refusal at %0d)",
+                       last_taken, first_missed));
+      end
+    endtask
+
     // abort: while idle, in the stimulus, during passes, during the response
     task automatic test_abort();
       logic [31:0] status;
@@ -3633,6 +3772,7 @@ module sle_engine_tb;
       "abort": begin
         bench.test_abort();
         bench.test_abort_marker();
+        bench.test_abort_last_beat();
       end
       "fabric_release": bench.test_fabric_release();
       "engine_reset_bus": bench.test_engine_reset_bus();

@@ -25,6 +25,7 @@
   logic stim_pop;
   logic stim_open;
   logic [5:0] stim_beats;
+  logic stim_close;
   logic stim_flush;
   logic resp_flush;
   logic resp_taken;
@@ -88,6 +89,7 @@
     .stim_pop(stim_pop),
     .stim_open(stim_open),
     .stim_beats(stim_beats),
+    .stim_close(stim_close),
     .stim_flush(stim_flush),
     .resp_taken(resp_taken),
     .resp_flush(resp_flush)
