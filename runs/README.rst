@@ -349,5 +349,23 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 0
      - 60,512 um2 (with tiles)
      - ``rebuild.rst``
+   * - tile, build of the stimulus fix (clone of 41ac517, moved to 1bad434)
+     - sign-off, SIGNOFF PASS, the same figures as the rebuild
+     - +22.1 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - 0
+     - 3,028 um2
+     - ``stimulus_fix_build.rst``
+   * - engine, build of the stimulus fix from synthesis at 1bad434 (12 threads)
+     - clock tree; route stage running at landing
+     - +10.1 ps
+     - 0
+     - +7.9 ps
+     - not run
+     - not run
+     - 60,414 um2 (with tiles)
+     - ``stimulus_fix_build.rst``
 
-``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the closing ECO round of the clean-checkout build).
+``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the rebuild of 41ac517, before the stimulus fix).

@@ -329,9 +329,10 @@ figures are committed in ``runs/signoff.csv``::
    PASS  clocks       24 of 24 items passed, 914 s
    SIGNOFF PASS sle_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Not yet run
------------
+Not run on this rebuild
+-----------------------
 
-Flat timing and clock arrival on the new layout, the other own checks again
-on it, the views, the comparison of the engine's views with flat timing,
-and both release runs are still to come.
+Flat timing, the views, the comparison of the engine's views with flat
+timing and both release runs did not run on this layout. Commit 1bad434
+changed the engine's RTL, and the build of that commit
+(``stimulus_fix_build.rst``) takes the place of this one.

@@ -1,0 +1,76 @@
+Build of the stimulus fix
+=========================
+
+Commit 1bad434 changes the engine's sequencer and stimulus skid buffer
+(``verification.rst``, Stimulus beat in the ABORT's cycle), so the engine's
+layout of the rebuild of 41ac517 (``rebuild.rst``) no longer matches the RTL.
+The engine is built again from synthesis, with no ECO on the old database,
+because that database was not kept and ``make`` would have had to rebuild it
+first. Both levels run as one ``make -j2 signoff`` in a fresh clone with an
+empty ``build/`` link, on the same thread counts as before (8 for the tile,
+12 for the engine's layout stages).
+
+Tile
+----
+
+The tile's stages ran in a clone of 41ac517 with ``make -j2 signoff-tile``,
+and the clone was then moved to 1bad434, whose changes touch no input of a
+tile stage; ``make -j2 signoff`` reported them up to date. Stage times were
+69, 12, 175, 38, 2,354 (route), 46 and 150 s (views). The summaries equal
+those of the rebuild of 41ac517, cell for cell::
+
+   == place wns_SS_ps=131.4 hold_SS_ps=7.9 wns_FF_ps=266.2 hold_FF_ps=-0.4 tns_ps=0.0 cells=20685 area_um2=2901.3 util_pct=49.5
+   == route wns_SS_ps=47.3 hold_SS_ps=21.5 wns_FF_ps=258.3 hold_FF_ps=5.1 tns_ps=0.0 cells=49814 area_um2=3028.2 util_pct=51.6 overflow=0 drc=0
+   == final wns_SS_ps=22.1 hold_SS_ps=21.5 wns_FF_ps=263.5 hold_FF_ps=4.9 tns_ps=0.0 cells=49814 area_um2=3028.2 util_pct=51.6
+
+The tile's sign-off ran once in the clone of 41ac517, where the locked
+limits were not compared, and once in ``make -j2 signoff`` at 1bad434 with
+them compared. The first gave::
+
+   SIGNOFF PASS sle_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+with setup +22.1 ps at SS, hold +4.9 ps at FF, power 3.83 mW and 22,497
+synthesized cells, the figures of the earlier builds. The second, with
+``--record``, gave the same figures and::
+
+   SIGNOFF PASS sle_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its mutant run caught 29 of 30 mutants (5 more proved equivalent) and 19 of
+20 control mutants.
+
+Engine
+------
+
+The engine's synthesis, floorplan, placement and clock tree took 31, 24
+(tile insertion), 60 and 114 s, against the rebuild of 41ac517::
+
+   == place wns_SS_ps=9.9 hold_SS_ps=39.7 wns_FF_ps=246.9 hold_FF_ps=-8.7 tns_ps=0.0 cells=31964 area_um2=59962.6 util_pct=68.8
+   == cts wns_SS_ps=10.1 hold_SS_ps=10.0 wns_FF_ps=228.5 hold_FF_ps=7.9 tns_ps=0.0 cells=35892 area_um2=60414.3 util_pct=69.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS
+     - Hold FF
+     - Cells
+     - Rebuild of 41ac517: setup SS, hold FF, cells
+   * - placement
+     - +9.9 ps
+     - -8.7 ps
+     - 31,964
+     - +10.3 ps, -8.4 ps, 31,884
+   * - clock tree
+     - +10.1 ps
+     - +7.9 ps
+     - 35,892
+     - +9.8 ps, +9.7 ps, 35,408
+
+The route stage was running when this record was written.
+
+Not yet run
+-----------
+
+The engine's route stage, its three ECO rounds and final stage, its
+sign-off, the own checks on its layout, the views, the comparison of the
+engine's views with flat timing, and both release runs.
