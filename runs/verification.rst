@@ -20,13 +20,15 @@ Testbench runs
    * - ``ahb``
      - every size, alignment, address and legal range, busy rules, back-to-back record writes, a full command queue, ``fclk`` 1% fast
    * - ``power``
-     - every power state and transition, rail loss in each phase, a ring through every home slot, tile reset and stop restore
+     - every power state and transition, rail loss in each phase, a ring through every home slot, tile reset and stop restore, the exact ``STATUS`` after a rail fault while idle after a converged step and after 1, 6, 15 and 29 beats of a response taken at full rate
    * - ``resets``, seed 3
-     - each reset alone at 20 ns in each cycle of a transfer, in mid-step, both together, first transfer after each reset
+     - each reset alone at 20 ns in each cycle of a transfer, in mid-step, both together, first transfer after each reset, and each reset at its minimum in cycles with slow clocks (``eclk`` 2.0 ns and ``fclk`` 4.0 ns, 1.0 ns and 3.0 ns, and ``erst_n`` alone at 3.0 ns and 2.0 ns)
    * - ``boundary``
-     - ``PASS_WORDS`` 7, 8, 9, 129 refused and 10, 128 taken, import seen from group k + 7, pass limit 255, long response stalls
+     - ``PASS_WORDS`` 7, 8, 9, 129 refused and 10, 128 taken, import seen from group k + 7, pass limit 255, long response stalls, stimulus beats offered, changed and withdrawn while ``stim_ready`` is low
    * - ``abort``
      - ABORT while idle, during passes, during the stimulus and during the response, in the marker cycle, and against the transfer of the last stimulus beat
+   * - ``engine_reset_bus``
+     - ``erst_n`` alone at each ``fclk`` cycle of graph writes, graph reads, register accesses, UNPARK and START, and a START queued behind 28 write pairs that reaches the engine before, in and after the reset
 
 Figures
 -------
@@ -296,3 +298,82 @@ A first version ended the step on an empty skid buffer alone and kept the move t
      - lines 99.03%, branches 97.89%; 29 of 30 mutants caught (the survivor is the response credit mutant that ``tests/mutant_equivalence`` proves equivalent) and 20 of 20 control mutants
 
 The sweep covers the last beat of a two-beat step at the nominal clocks. It does not reach an ABORT that meets an earlier beat while more beats are owed, nor a skid buffer that holds two beats when the ABORT arrives. No bench run fills the second entry of the skid buffer (its tail write, ``rtl/sle_stim_skid.sv`` line 102, is the one uncovered branch there), because the sequencer pops every cycle in the stimulus phase.
+
+Rail faults, queued START, withdrawn stimulus and slow clocks
+-------------------------------------------------------------
+
+Four directed tasks cover statements of the interface specification that no earlier run exercised. Each runs at the end of an existing run, so the bench keeps its 12 runs, and you can run one alone with ``+test=`` and the task's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Run
+     - Checks
+   * - ``rail_fault_status``
+     - ``power``
+     - A rail fault while idle after a converged step of 2 passes leaves ``STATUS`` at 0x21A (``CONVERGED``, ``ABORTED``, ``FAULT``, ``PASSES`` 2). Faults after 1, 6, 15 and 29 beats of a 32-beat response taken at full rate leave 0x11C after a limit stop and 0x21A after convergence. Every beat transferred before ``resp_valid`` falls must match the model, and the last must come no later than E4 after ``rail_ack`` falls (it came at E3 in every case).
+   * - ``start_across_reset``
+     - ``engine_reset_bus``
+     - A START queued behind 4 or 28 pairs of a graph write and an ABORT, with ``erst_n`` falling 0 to 6 ``fclk`` cycles after the START's address phase. A ``PASS_LIMIT`` write just ahead of the START and a ``STATUS`` read just behind it show where the engine took the START. Taken after the reset, it must leave ``STATUS`` at 0x68 and then 0x08 (``ABORTED``). Taken before or in the reset, it must leave 0. Each of the three cases must occur.
+   * - ``stimulus_withdrawn``
+     - ``boundary``
+     - In every cycle in which ``stim_ready`` is low, the source raises ``stim_valid`` with a beat that is not in the step, changes it, offers the next beat or drops ``stim_valid`` again. Four steps of 32, 9, 1 and 20 beats go to random import beats, and records that copy every import slot to an export slot return all 32 import beats in the response, which must match the model and the transferred beats.
+   * - ``slow_clock_resets``
+     - ``resets``
+     - Each reset held for its minimum in cycles of its own clock (20 ``eclk``, 10 ``fclk``) in mid-step, alone and together, with ``eclk`` at 2.0 ns and ``fclk`` at 4.0 ns, and with 1.0 ns and 3.0 ns. With ``eclk`` at 3.0 ns and ``fclk`` at 2.0 ns only ``erst_n`` is pulsed, because ``fclk`` is then too fast for a fabric reset. A step checked against the model follows each setting.
+
+At the nominal clocks a burst of graph writes never fills the command queue, so a START behind graph writes alone reaches the engine inside a minimum engine reset. A control write waits until the graph pipeline is empty, so a pair of a graph write and an ABORT takes about 7 ``eclk`` cycles to drain and 3 ``fclk`` cycles to write. From about 20 pairs on, the queue stays full and holds the START in its data phase. With 28 pairs, a START whose address phase came 0 to 2 ``fclk`` cycles before the fall of ``erst_n`` reached the engine after the reset, and with 4 or 6 cycles it reached it inside. The case is therefore reachable at the nominal clocks, but only with the queue kept full.
+
+The sequencer pops the skid buffer in every cycle of the stimulus phase, so ``stim_ready`` is never low in mid-stimulus and the skid buffer never fills. The withdrawn beats of ``stimulus_withdrawn`` therefore come before each START and after the last beat of each step. No run reaches a full skid buffer.
+
+Each new check was run once on a bad input. The two kept bad cases are RTL patches. You apply one with ``git apply`` to a scratch copy of the working tree and run the bench there with ``signoff run signoff/sle_engine.toml --only design,bench``, which must then fail in the run named below and pass the other 11. The other three bad inputs were temporary RTL edits and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Failing task
+     - First failure
+     - Other runs
+   * - ``tests/cases/bench_rail_fault_clears_passes.patch`` (a rail fault clears ``PASSES``)
+     - ``rail_fault_status`` in ``power``, 5 failures
+     - ``rail fault while idle: STATUS 0000001a (...), expected 0000021a``
+     - pass, as do the earlier tasks of ``power``
+   * - ``tests/cases/bench_stim_held_offer.patch`` (the skid buffer keeps the first beat offered while ``stim_ready`` is low)
+     - ``stimulus_withdrawn`` in ``boundary``, 12 failures (the bench stops at 12)
+     - ``withdrawn stimulus, round 0: response beat 9 (tile 2 beat 1)``
+     - pass, as do the earlier tasks of ``boundary``
+   * - a START that meets the parking state is ignored
+     - ``start_across_reset`` in ``engine_reset_bus``, 3 failures
+     - ``START behind 28 write pairs, erst_n 0 fclk cycles after its address phase: STATUS read behind it 00000060, PASS_LIMIT written just ahead of it took effect``
+     - ``power`` and ``resets`` fail on START behind PARK, the rest pass
+   * - ``PASS_LIMIT`` without reset
+     - ``slow_clock_resets`` in ``resets``, 5 failures when run alone
+     - ``read 400c returned 000000ff, expected 00000040``
+     - ``basic``, ``engine_reset_bus`` and the earlier tasks of ``resets`` fail as well
+   * - the engine reset reaches the logic only after 22 cycles low
+     - ``slow_clock_resets`` in ``resets``, at its first 40 ns reset
+     - ``rail_req 1, not low 4 eclk edges after erst_n fell``
+     - ``engine_reset_bus``, ``engine_reset_ports`` and the earlier tasks of ``resets`` fail as well
+
+Both columns below are on the RTL of commit 1bad434, without and with the new tasks. The simulated times run to each run's last progress line. The four runs that gained a task take about 15 us more, 8% of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - ``signoff run signoff/sle_engine.toml --only lock,design,bench``
+     - bench 16 of 16, 60 s with the build
+     - bench 16 of 16, 57 s with the build
+   * - simulated time of ``power``, ``resets``, ``boundary`` and ``engine_reset_bus``
+     - 19.2, 22.9, 18.1 and 13.6 us
+     - 22.2, 30.0, 20.8 and 15.9 us
+   * - simulated time of all 12 runs
+     - 192.1 us
+     - 207.1 us
+   * - ``signoff run signoff/sle_engine.toml --only coverage,mutants``
+     - lines 99.03%, branches 97.89%, 29 of 30 and 20 of 20 mutants (the record above, not run again)
+     - lines 99.03%, branches 98.24%, 29 of 30 and 20 of 20 mutants

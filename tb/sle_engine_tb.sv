@@ -401,14 +401,27 @@ module sle_engine_tb;
   int stim_gap_pct = 0;
   real stim_last_time = 0.0;
 
+  // With stim_decoys set, the source uses every cycle in which stim_ready is low to raise
+  // stim_valid with a beat that is not in the step, to change it, to offer the next beat or
+  // to drop stim_valid again, so that beats are offered, changed and withdrawn in cycles
+  // without a transfer.
+  bit stim_decoys = 0;
+  bit stim_decoy_shown = 0;
+  int stim_decoy_cycles = 0;
+  int stim_withdrawals = 0;
+
   initial begin
     bit took;
+    bit offered;
+    logic [39:0] offered_data;
     wait (settings_done);
     forever begin
       @(negedge eclk);
       took = 0;
       if (stim_valid && stim_ready === 1'b1) begin
-        if (stim_queue.size() == 0) begin
+        if (stim_decoy_shown) begin
+          fail("decoy stimulus beat transferred: stim_ready was low after the edge and high before the next");
+        end else if (stim_queue.size() == 0) begin
           fail("stimulus beat taken with nothing offered");
         end else begin
           stim_seen.push_back(stim_queue.pop_front());
@@ -418,7 +431,30 @@ module sle_engine_tb;
       @(posedge eclk);
       if (took) stim_last_time = $realtime;
       #(eclk_drive);
-      if (stim_queue.size() > 0 && (next_random(stim_random) % 100) >= stim_gap_pct) begin
+      offered = stim_valid && !took;
+      offered_data = stim_data;
+      stim_decoy_shown = 0;
+      if (stim_decoys && stim_queue.size() > 0 && stim_ready === 1'b0) begin
+
+        // raise stim_valid with a decoy, then drop it, change it or offer the next beat
+        case (offered ? next_random(stim_random) % 5 : 1)
+          0: begin
+            stim_valid = 0;
+            stim_data = {next_random(stim_random), next_random(stim_random)};
+          end
+          1, 2: begin
+            stim_valid = 1;
+            stim_data = {next_random(stim_random), next_random(stim_random)};
+            stim_decoy_shown = 1;
+            stim_decoy_cycles++;
+          end
+          default: begin
+            stim_valid = 1;
+            stim_data = stim_queue[0];
+          end
+        endcase
+        if (offered && (!stim_valid || stim_data !== offered_data)) stim_withdrawals++;
+      end else if (stim_queue.size() > 0 && (next_random(stim_random) % 100) >= stim_gap_pct) begin
         stim_valid = 1;
         stim_data = stim_queue[0];
       end else begin
@@ -2289,6 +2325,64 @@ module sle_engine_tb;
       run_step("power final step", 80, 10);
     endtask
 
+    // Rail faults that leave CONVERGED, LIMIT and PASSES of the last step behind, first
+    // with no step running, then in responses taken at full rate. The copying records
+    // converge after pass 2, or stop at the limit after pass 1 with PASS_LIMIT 1.
+    task automatic test_rail_fault_status();
+      logic [31:0] status;
+      logic [31:0] wanted;
+      longint fault_edge;
+      int taken [4];
+      int last_edge;
+      string label;
+
+      note("power: rail fault while idle after a converged step");
+      if (power_view != 2) unpark_tiles();
+      clear_graph_model();
+      copy_records();
+      load_words(0, 15);
+      default_routing();
+      stimulus.delete();
+      for (int j = 0; j < 32; j++) stimulus.push_back(copy_source_beat('0));
+      load_step_registers(16, 8, 32, 32, 0, export_select, import_source, stim_target, resp_source);
+      run_step("converged step before the idle fault");
+      expect_status("converged step before the idle fault", 32'h0000_0242);
+      rail_loss("rail fault while idle", 2'b01);
+      expect_status("rail fault while idle", 32'h0000_021A);
+
+      // Fault after 1, 6, 15 and 29 beats of 32, at the limit and after convergence. The
+      // last of them meets the end of the response, which sets ABORTED as well.
+      taken = '{1, 6, 15, 29};
+      for (int round = 0; round < 4; round++) begin
+        label = $sformatf("rail fault after %0d response beats", taken[round]);
+        note($sformatf("power: %s at full rate", label));
+        unpark_tiles();
+        stimulus.delete();
+        for (int j = 0; j < 32; j++) stimulus.push_back(copy_source_beat('0));
+        set_register(ADDR_PASS_LIMIT, (round % 2) ? 8 : 1);
+        start_step(100, 0);
+        for (int i = 0; i < 4000 && resp_seen.size() < taken[round]; i++) eclk_cycles(1);
+        #(eclk_drive);
+        fault_edge = eclk_count;
+        rail_loss(label, {model.limit, model.converged});
+
+        // last transfer at E3 after the fall, or E4 after a metastable first synchronizer stage
+        last_edge = (resp_edges.size() > 0) ? int'(resp_edges[resp_edges.size() - 1] + 1 - fault_edge) : 0;
+        if (last_edge > 4) fail($sformatf("%s: a response beat was transferred at E%0d after rail_ack fell", label, last_edge));
+        if (resp_seen.size() < taken[round] || resp_seen.size() > taken[round] + 4) begin
+          fail($sformatf("%s: %0d of 32 response beats transferred", label, resp_seen.size()));
+        end
+        note($sformatf("%s: %0d of 32 beats transferred, the last at E%0d after rail_ack fell", label, resp_seen.size(), last_edge));
+        wanted = model.limit ? 32'h0000_011C : 32'h0000_021A;
+        expect_status(label, wanted);
+      end
+
+      note("power: a step after the rail faults in the response");
+      unpark_tiles();
+      set_register(ADDR_PASS_LIMIT, 3);
+      run_step("step after the rail faults in the response", 70, 20);
+    endtask
+
     // hold a reset pin low for its minimum time, starting just after an eclk edge
     task automatic pulse_reset(bit engine, bit fabric, bit align = 1);
       if (align) align_eclk();
@@ -2672,6 +2766,129 @@ module sle_engine_tb;
       run_step("step after the single-domain resets", 80, 10);
     endtask
 
+    // change both clock periods just after an eclk edge, with the bus idle
+    task automatic set_clocks(real eclk_ns, real fclk_ns);
+      align_eclk();
+      eclk_period = eclk_ns;
+      fclk_period = fclk_ns;
+      eclk_drive = 0.1 * eclk_period;
+      fclk_drive = 0.1 * fclk_period;
+      fclk_cycles(2);
+      eclk_cycles(2);
+    endtask
+
+    // hold each reset low for its minimum in cycles of its own clock, both falling just after an eclk edge
+    task automatic pulse_minimum(bit engine, bit fabric);
+      align_eclk();
+      reset_assert_time = $realtime;
+      fork
+        if (engine) begin
+          next_erst_n = 0;
+          -> apply_inputs;
+          #(ENGINE_RESET_CYCLES * eclk_period);
+          next_erst_n = 1;
+          -> apply_inputs;
+        end
+        if (fabric) begin
+          next_frst_n = 0;
+          -> apply_inputs;
+          #(FABRIC_RESET_CYCLES * fclk_period);
+          next_frst_n = 1;
+          -> apply_inputs;
+        end
+      join
+      #(0.001);
+    endtask
+
+    // read back the step registers that the steps here move from their reset values
+    task automatic check_register_sample();
+      ahb_ops.delete();
+      ahb_add(ADDR_PASS_WORDS, 0, '0);
+      ahb_add(ADDR_PASS_LIMIT, 0, '0);
+      ahb_add(ADDR_STIM_BEATS, 0, '0);
+      ahb_add(ADDR_RESP_BEATS, 0, '0);
+      ahb_add(ADDR_STIM_TARGET + 4 * 7, 0, '0);
+      ahb_add(ADDR_RESP_SOURCE + 4 * 7, 0, '0);
+      ahb_run();
+    endtask
+
+    // Both clocks slower than nominal, each reset at its minimum length in cycles. The fabric
+    // reset runs only where the fclk period is at least twice the eclk period.
+    task automatic test_slow_clock_resets();
+      logic [31:0] status;
+      real eclk_settings [3];
+      real fclk_settings [3];
+      string label;
+      bit fabric_allowed;
+
+      eclk_settings = '{2.0, 1.0, 3.0};
+      fclk_settings = '{4.0, 3.0, 2.0};
+      rail_fall_ns = 40.0;
+
+      note("slow clocks: load an oscillator at the nominal clocks");
+      if (power_view != 2) unpark_tiles();
+      oscillator_setup(16, 255, 4);
+
+      for (int setting = 0; setting < 3; setting++) begin
+        set_clocks(eclk_settings[setting], fclk_settings[setting]);
+        fabric_allowed = fclk_period >= 2.0 * eclk_period;
+        label = $sformatf("eclk %.1f ns, fclk %.1f ns", eclk_period, fclk_period);
+        note($sformatf("slow clocks: %s, erst_n low %.1f ns, frst_n low %.1f ns%s", label, ENGINE_RESET_CYCLES * eclk_period,
+                       FABRIC_RESET_CYCLES * fclk_period, choose(fabric_allowed, "", " (not applied, fclk too fast)")));
+
+        note($sformatf("slow clocks, %s: engine reset alone in mid-step", label));
+        if (power_view != 2) unpark_tiles();
+        load_step_registers(16, 255, 8, 4, 0, export_select, import_source, stim_target, resp_source);
+        start_step(60, 0);
+        wait_passes(2, status);
+        pulse_minimum(1, 0);
+        model.reset_registers();
+        after_engine_reset();
+        check_register_sample();
+
+        if (fabric_allowed) begin
+          note($sformatf("slow clocks, %s: fabric reset alone in mid-step, STATUS read in the first cycle after it", label));
+          unpark_tiles();
+          load_step_registers(16, 6, 8, 8, 0, export_select, import_source, stim_target, resp_source);
+          start_step(60, 0);
+          wait_passes(2, status);
+          pulse_minimum(0, 1);
+          busy_view = 1;
+          ahb_start_now = 1;
+          ahb_ops.delete();
+          ahb_add(ADDR_STATUS, 0, '0);
+          ahb_run();
+          if (!ahb_results[0].done) fail($sformatf("slow clocks, %s: STATUS read in the first cycle after the fabric reset was dropped", label));
+          wait_idle(status);
+          model.run_step(stimulus);
+          check_final_status($sformatf("slow clocks, %s, fabric reset in mid-step", label), status);
+          compare_stimulus($sformatf("slow clocks, %s, fabric reset in mid-step", label), 8);
+          compare_response($sformatf("slow clocks, %s, fabric reset in mid-step", label));
+          withdraw_stimulus();
+          resp_open = 0;
+          check_register_sample();
+
+          note($sformatf("slow clocks, %s: both resets together in mid-step", label));
+          set_register(ADDR_PASS_LIMIT, 255);
+          start_step(60, 0);
+          wait_passes(1, status);
+          pulse_minimum(1, 1);
+          busy_view = 1;
+          model.reset_registers();
+          after_engine_reset();
+          check_register_sample();
+        end
+
+        note($sformatf("slow clocks, %s: a step after the resets", label));
+        unpark_tiles();
+        load_step_registers(16, 5, 8, 8, 0, export_select, import_source, stim_target, resp_source);
+        run_step($sformatf("slow clocks, %s, step after the resets", label), 70, 20);
+      end
+
+      set_clocks(1.0, 2.0);
+      note("slow clocks: back at the nominal clocks");
+    endtask
+
     // random back-pressure, then a full queue taken at full rate, twice
     task automatic full_queue_rounds(string label);
       for (int round = 1; round <= 2; round++) begin
@@ -2883,6 +3100,72 @@ module sle_engine_tb;
       if (model.passes != 255 || !model.limit) fail("boundary: the oscillator did not run to 255 passes in the model");
     endtask
 
+    // Beats offered, changed and withdrawn while stim_ready is low, before each START and
+    // after each step's last beat. Every response beat is an export beat that copies an
+    // import beat, so it shows exactly what the import slots took.
+    task automatic test_stimulus_withdrawn();
+      logic [39:0] slots [TILES][BEATS];
+      logic [39:0] wanted;
+      int order [32];
+      int counts [4];
+      int pick;
+      int swap;
+      int tile;
+      int beat;
+      string label;
+
+      note("withdrawn stimulus: load records that copy every import slot to an export slot");
+      if (power_view != 2) unpark_tiles();
+      clear_graph_model();
+      copy_records();
+      load_words(0, 15);
+      default_routing();
+      for (int t = 0; t < TILES; t++) begin
+        for (int k = 0; k < BEATS; k++) slots[t][k] = '0;
+      end
+
+      // fill every import beat first, then overwrite a few in random order
+      counts = '{32, 9, 1, 20};
+      stim_decoys = 1;
+      stim_decoy_cycles = 0;
+      stim_withdrawals = 0;
+      for (int round = 0; round < 4; round++) begin
+        for (int j = 0; j < 32; j++) order[j] = j;
+        for (int j = 31; j > 0; j--) begin
+          pick = rand_range(0, j);
+          swap = order[j];
+          order[j] = order[pick];
+          order[pick] = swap;
+        end
+        stimulus.delete();
+        for (int j = 0; j < counts[round]; j++) begin
+          stim_target[j] = 5'(order[j]);
+          stimulus.push_back(copy_source_beat(slots[order[j] / 4][order[j] % 4]));
+        end
+        load_step_registers(16, 4, counts[round], 32, 0, export_select, import_source, stim_target, resp_source);
+        label = $sformatf("withdrawn stimulus, round %0d", round);
+        run_step(label, 100, 25 * round);
+        for (int j = 0; j < counts[round]; j++) slots[order[j] / 4][order[j] % 4] = stimulus[j];
+
+        // every import beat against the beats that were transferred
+        for (int j = 0; j < 32 && j < resp_seen.size(); j++) begin
+          tile = j / 4;
+          beat = j % 4;
+          wanted = copied_beat(slots[tile][beat]);
+          if (resp_seen[j] !== wanted) begin
+            fail($sformatf("%s: import beat %0d of tile %0d\n    seen     %s\n    expected %s", label, beat, tile,
+                           beat_text(resp_seen[j]), beat_text(wanted)));
+          end
+        end
+        note($sformatf("%s: %0d beats taken, %0d cycles with a decoy and %0d withdrawals so far", label, counts[round],
+                       stim_decoy_cycles, stim_withdrawals));
+      end
+      stim_decoys = 0;
+      if (stim_decoy_cycles == 0 || stim_withdrawals == 0) begin
+        fail($sformatf("bench: %0d decoy cycles and %0d withdrawals while stim_ready was low", stim_decoy_cycles, stim_withdrawals));
+      end
+    endtask
+
     // Runs after test_abort, with the tiles on. Each round takes an ABORT while
     // the last stimulus beat is held back by 0 to 39 cycles, so that one of
     // them lands in the cycle that would issue the snapshot marker.
@@ -2911,7 +3194,18 @@ module sle_engine_tb;
       end
     endtask
 
-    // import beat as the copying records of test_abort_last_beat leave it in an export beat
+    // Words 0 to 15 of every tile copy import slot s into export slot 32 + s, so export
+    // beat k shows import beat k after one pass.
+    function automatic void copy_records();
+      for (int t = 0; t < TILES; t++) begin
+        for (int w = 0; w < 16; w++) begin
+          put(t, w, 0, 2 * w, 2 * w, 32 + 2 * w, 6, ALWAYS);
+          put(t, w, 1, 2 * w + 1, 2 * w + 1, 33 + 2 * w, 6, ALWAYS);
+        end
+      end
+    endfunction
+
+    // import beat as the copying records leave it in an export beat
     function automatic logic [39:0] copied_beat(logic [39:0] beat);
       logic [39:0] copy;
       for (int i = 0; i < 8; i++) begin
@@ -2948,12 +3242,7 @@ module sle_engine_tb;
 
       note("abort last beat: load records that copy every import slot to an export slot");
       clear_graph_model();
-      for (int t = 0; t < TILES; t++) begin
-        for (int w = 0; w < 16; w++) begin
-          put(t, w, 0, 2 * w, 2 * w, 32 + 2 * w, 6, ALWAYS);
-          put(t, w, 1, 2 * w + 1, 2 * w + 1, 33 + 2 * w, 6, ALWAYS);
-        end
-      end
+      copy_records();
       load_words(0, 31);
       default_routing();
       stim_target[0] = 5'd1;
@@ -3651,6 +3940,110 @@ module sle_engine_tb;
       run_step("engine_reset_bus final step", 70, 20);
     endtask
 
+    // START still queued when the engine leaves reset. Graph writes and ABORTs alternate
+    // ahead of it, because a control write waits until the graph pipeline is empty, so the
+    // queue drains more slowly than the slave fills it. The graph writes are no-op records in
+    // SRAM B of tile 0. A PASS_LIMIT write just ahead of the START takes effect only if the
+    // engine carries it out after the reset, and a STATUS read behind the START shows the
+    // state in which the engine took the START.
+    task automatic test_start_across_reset();
+      logic [31:0] status;
+      logic [31:0] seen;
+      logic [31:0] limit;
+      bit landed;
+      int pair_counts [6];
+      int delays [6];
+      int pairs;
+      int delay;
+      int start_index;
+      real read_time;
+      int outcomes [3];
+      int landed_count;
+      string outcome_name [3];
+
+      // Write pairs ahead of the START, and fclk cycles from its address phase to the fall of
+      // erst_n. From about 20 pairs on the queue stays full and holds the START in its data
+      // phase, and the START can reach the engine after the reset.
+      pair_counts = '{4, 28, 28, 28, 28, 28};
+      delays = '{5, 0, 1, 2, 4, 6};
+      outcomes = '{0, 0, 0};
+      landed_count = 0;
+      outcome_name = '{"before the reset", "in the reset", "after the reset"};
+
+      note("engine_reset_bus: START queued behind posted writes when erst_n falls");
+      for (int round = 0; round < 6; round++) begin
+        pairs = pair_counts[round];
+        delay = delays[round];
+        if (power_view != 2) unpark_tiles();
+        ahb_ops.delete();
+        for (int i = 0; i < pairs; i++) begin
+          ahb_add(16'h0400 + 16'(8 * i), 1, rand32() & 32'h07FF_FFFF, 0);
+          ahb_add(ADDR_CTRL, 1, CMD_ABORT, 0);
+        end
+        ahb_add(ADDR_PASS_LIMIT, 1, 100 + round, 0);
+        start_index = ahb_ops.size();
+        ahb_add(ADDR_CTRL, 1, CMD_START, 0);
+        ahb_add(ADDR_STATUS, 0, '0, 0);
+        fork
+          ahb_run();
+          begin
+            @(posedge fclk);
+            while (ahb_data_index != start_index) @(posedge fclk);
+            repeat (delay) @(posedge fclk);
+            #(fclk_drive);
+            pulse_reset(1, 0, 0);
+          end
+        join
+        seen = ahb_results[start_index + 1].rdata;
+        read_time = ahb_results[start_index + 1].done_time - reset_assert_time;
+        if (!seen[0]) busy_view = 0;
+        model.engine_reset();
+        resp_open = 0;
+        resp_outstanding = 0;
+        wait_power(0, status);
+        power_view = 0;
+
+        // read back the write that went just ahead of the START
+        ahb_ops.delete();
+        ahb_add(ADDR_PASS_LIMIT, 0, '0, 0);
+        ahb_ops[0].check_data = 0;
+        ahb_run();
+        limit = ahb_results[0].rdata;
+        landed = limit == 100 + round;
+        if (!landed && limit != 32'd64) fail($sformatf("engine_reset_bus: PASS_LIMIT written %0d just ahead of the START reads %0d", 100 + round, limit));
+        model.write_register(ADDR_PASS_LIMIT, limit);
+        if (landed) landed_count++;
+
+        // the read behind the START shows where the engine took it
+        if (seen[0] && seen[6:5] == 2 && !landed) begin
+          outcomes[0]++;
+          if (status != 32'h0) fail($sformatf("engine_reset_bus: START taken before the engine reset, STATUS %h once parked, expected 00000000", status));
+        end else if (seen == STATUS_IN_RESET && !landed) begin
+          outcomes[1]++;
+          if (status != 32'h0) fail($sformatf("engine_reset_bus: START taken in the engine reset, STATUS %h once parked, expected 00000000", status));
+        end else if (seen == (STATUS_IN_RESET | 32'h8)) begin
+          outcomes[2]++;
+          if (status != 32'h8) fail($sformatf("engine_reset_bus: START taken after the engine reset, STATUS %h once parked, expected 00000008", status));
+        end else begin
+          fail($sformatf("engine_reset_bus: START behind %0d write pairs, erst_n %0d fclk cycles after its address phase: STATUS read behind it %h, PASS_LIMIT written just ahead of it %s",
+                         pairs, delay, seen, choose(landed, "took effect", "had no effect")));
+        end
+        note($sformatf("engine_reset_bus: START behind %0d write pairs, erst_n %0d fclk cycles after its address phase: PASS_LIMIT ahead of it %s, read behind it %h %.1f ns after the fall, STATUS %h once parked",
+                       pairs, delay, choose(landed, "took effect", "had no effect"), seen, read_time, status));
+      end
+      note($sformatf("engine_reset_bus: STARTs taken %0d before, %0d in and %0d after the engine reset, %0d behind a write that took effect",
+                     outcomes[0], outcomes[1], outcomes[2], landed_count));
+      for (int i = 0; i < 3; i++) begin
+        if (outcomes[i] == 0) fail($sformatf("engine_reset_bus: no START was taken %s", outcome_name[i]));
+      end
+      if (landed_count == 0) fail("engine_reset_bus: no write just ahead of a START took effect after the engine reset");
+
+      note("engine_reset_bus: a step after the queued STARTs");
+      unpark_tiles();
+      load_step_registers(16, 5, 8, 8, 0, export_select, import_source, stim_target, resp_source);
+      run_step("step after the queued STARTs", 70, 20);
+    endtask
+
     // engine_reset_ports: erst_n at several phases of eclk during stimulus and response bursts
     task automatic port_burst_setup();
       logic [39:0] beat;
@@ -3766,17 +4159,33 @@ module sle_engine_tb;
       "power": begin
         bench.test_power();
         bench.test_nodes();
+        bench.test_rail_fault_status();
       end
-      "resets": bench.test_resets();
-      "boundary": bench.test_boundary();
+      "resets": begin
+        bench.test_resets();
+        bench.test_slow_clock_resets();
+      end
+      "boundary": begin
+        bench.test_boundary();
+        bench.test_stimulus_withdrawn();
+      end
       "abort": begin
         bench.test_abort();
         bench.test_abort_marker();
         bench.test_abort_last_beat();
       end
       "fabric_release": bench.test_fabric_release();
-      "engine_reset_bus": bench.test_engine_reset_bus();
+      "engine_reset_bus": begin
+        bench.test_engine_reset_bus();
+        bench.test_start_across_reset();
+      end
       "engine_reset_ports": bench.test_engine_reset_ports();
+
+      // single tasks of the runs above, for running one alone
+      "rail_fault_status": bench.test_rail_fault_status();
+      "stimulus_withdrawn": bench.test_stimulus_withdrawn();
+      "start_across_reset": bench.test_start_across_reset();
+      "slow_clock_resets": bench.test_slow_clock_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     bench.eclk_cycles(20);

@@ -35,6 +35,11 @@ package sle_model_pkg;
   localparam int FABRIC_IDLE_EDGE = 3;
   localparam int FABRIC_RELEASE_EDGE = 2;
   localparam real RESET_LOW_NS = 20.0;
+
+  // minimum low times in cycles of the reset's own clock
+  localparam int ENGINE_RESET_CYCLES = 20;
+  localparam int FABRIC_RESET_CYCLES = 10;
+
   localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0060;
 
   // response queue depth
