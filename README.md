@@ -59,7 +59,7 @@ Release 1.0 is not made. It will be the build of commit 1bad434 or later once bo
 - The bench workload meets the peak workload's two conditions exactly but is the quietest such graph; a busier graph raised tile power by 22% in a trial ([record](runs/power.rst)). The SRAMs are counted at 4.42 mW each by the kit's view plus the limits' macro power, against the plan's 1.6 mW, so the top's IR figures on `VDD` and `VSS` are pessimistic by that share.
 - Abutting engines east to west joins their M8 supply straps, which shorts `VDD_EV` rails of engines on separate regulators; north-south abutment is not possible with the present pins (integration notes).
 - No bench run fills the stimulus skid buffer's second entry, because the sequencer pops every cycle of the stimulus phase, and the sweep `abort last beat` meets the ABORT with the last of two beats only ([record](runs/verification.rst)).
-- No test exercises these statements of the interface specification: resets at clocks slower than nominal, a START queued across an engine reset, a withdrawn `stim_valid`, and the flags after a rail fault while idle or during a response.
+- The bench task `start_across_reset` reaches a START that the engine takes after an engine reset only with the command queue held full, in a window of 0 to 2 `fclk` cycles before `erst_n` falls; a change in the queue's drain rate would move the window and fail the task's check that each case occurs. The slow-clock reset task tries two clock ratios and no phase sweep ([record](runs/verification.rst)).
 - Hold inside the tile is +4.9 ps. PASS_WORDS starts at 10, not 8 (review R-1).
 
 RTL freeze: the RTL under `rtl/` was frozen as of commit 86d1aad. Three changes were made since, each named in its commit: the reset change of commit ebac4c8, for the sign-off line of the `frst_n` path and review findings DR-25 and DR-28 to DR-30, the marker fix of commit 1bdecfc, for the bench failure `resp_valid high with no response owed` after an ABORT in the marker cycle, and the stimulus fix of commit 1bad434, for the bench failure `abort last beat, offset 11, beat 1 transferred, read back` (a beat transferred in the ABORT's cycle was lost).
