@@ -1,9 +1,12 @@
 # Engine timing ECO: detailed routing of the patch
 #
-# Routes the nets that eco.tcl left without wires. The router can stop with
-# DRT-1231 on a pin next to the patch whose own net kept its wires; eco.sh then
-# names those pins in ENGINE_ECO_FREE_PINS, and their nets lose their wires
-# too before the next attempt.
+# Every signal net is routed again from its global-route guide, not only the
+# nets that eco.tcl left without wires. Around a patch of many new cells the
+# router stopped again and again with DRT-1231 on a pin whose own net kept its
+# wires, after 10 to 70 minutes each time, while a detailed route of the whole
+# die from its guides takes about as long as one such attempt and has never
+# stopped so. If it still stops, eco.sh names the pins in ENGINE_ECO_FREE_PINS
+# and routes again.
 
 source flow/engine/setup.tcl
 set reports $::engine_build/reports
@@ -44,6 +47,20 @@ if {[info exists ::env(ENGINE_ECO_FREE_PINS)] && [file exists $::env(ENGINE_ECO_
   global_route -end_incremental -allow_congestion
 }
 puts "eco: $freed more nets lost their wires for pin access"
+
+# Drop every signal wire that a guide can replace
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [llength [$net getGuides]] > 0} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $rerouted routed nets lose their wires and are routed again from their guides"
 
 detailed_route -output_drc $reports/${round}_drc.rpt -droute_end_iter $::env(ENGINE_ROUTE_ITERATIONS) -verbose 1
 set drc 0
