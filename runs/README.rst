@@ -350,7 +350,7 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 60,512 um2 (with tiles)
      - ``rebuild.rst``
    * - tile, build of the stimulus fix (clone of 41ac517, moved to 1bad434)
-     - sign-off, SIGNOFF PASS, the same figures as the rebuild
+     - sign-off, SIGNOFF PASS, the same figures as the rebuild; release run at 574a831, SIGNOFF PASS, 28 checks
      - +22.1 ps
      - 0
      - +4.9 ps
@@ -359,13 +359,22 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 3,028 um2
      - ``stimulus_fix_build.rst``
    * - engine, build of the stimulus fix from synthesis at 1bad434 (12 threads)
-     - clock tree; route stage running at landing
-     - +10.1 ps
+     - detailed route, 3,660 s
+     - +13.5 ps
      - 0
-     - +7.9 ps
+     - -11.3 ps
+     - 0
+     - 0
+     - 60,451 um2 (with tiles)
+     - ``stimulus_fix_build.rst``
+   * - engine, build of the stimulus fix, first ECO round routing the patch alone
+     - stopped: 1,685 hold buffers, 3,066 nets to route, DRT-1231 after 28 and 25 minutes; the whole-die reroute of 30f9fab replaces it
+     - +1.2 ps before repair
+     - 0
+     - -14.1 ps before repair
      - not run
      - not run
-     - 60,414 um2 (with tiles)
+     - 60,451 um2 (with tiles)
      - ``stimulus_fix_build.rst``
 
 ``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the rebuild of 41ac517, before the stimulus fix).

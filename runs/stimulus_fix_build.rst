@@ -36,7 +36,13 @@ synthesized cells, the figures of the earlier builds. The second, with
    SIGNOFF PASS sle_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 Its mutant run caught 29 of 30 mutants (5 more proved equivalent) and 19 of
-20 control mutants.
+20 control mutants. The tile's release run, ``signoff run
+signoff/sle_tile.toml --release -j 3`` in the same clone at 574a831, whose
+changes after 1bad434 are in the testbench and documents, compared the
+record and passed::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sle_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 Engine
 ------
@@ -66,11 +72,45 @@ The engine's synthesis, floorplan, placement and clock tree took 31, 24
      - 35,892
      - +9.8 ps, +9.7 ps, 35,408
 
-The route stage was running when this record was written.
+The route stage took 3,660 s, of which the detailed route was 54 minutes
+(five iterations, no violation left). Setup at SS is 19 ps better than in
+the rebuild of 41ac517, and hold at FF 7 ps worse::
+
+   == route wns_SS_ps=13.5 hold_SS_ps=-17.5 wns_FF_ps=250.3 hold_FF_ps=-11.3 tns_ps=0.0 cells=124526 area_um2=60450.7 util_pct=69.3 overflow=0 drc=0
+   == route wns_SS_ps=-5.5 hold_SS_ps=10.9 wns_FF_ps=229.7 hold_FF_ps=-3.9 tns_ps=-5.5 cells=125375 area_um2=60465.8 util_pct=69.3 overflow=0 drc=0
+
+First ECO round and the whole-die reroute
+-----------------------------------------
+
+On sign-off's extraction the first round found 940 endpoints with hold
+misses at FF (-14.1 ps) and inserted 1,685 hold buffers, five times as many
+as in the rebuild of 41ac517, and left 3,066 nets to route::
+
+   eco: before repair, setup 1.2 ps at SS, hold -14.1 ps at FF, 26 pins over the slew limit, 3 clock nets over 55 ps at a clock pin
+   [INFO RSZ-0046] Found 940 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1685 hold buffers.
+   eco: 3066 nets to route again
+
+Its detailed route stopped on ``DRT-1231`` after 28 and then 25 minutes,
+each time on a pin of an untouched net beside the patch
+(``u_pair3/wdata_q[22]$_SDFF_PN0_/D``, ``u_pair7/rec_data[46]$_SDFF_PN0_/D``),
+and each attempt starts the route from the beginning. The rebuild of 41ac517
+had stopped five times in its first round with 340 buffers, and ``eco.sh``
+gives up after ten attempts. The third attempt was stopped after a few
+minutes. The route stage's detailed route of the whole die from its guides
+took 54 minutes, no longer than one patch route that does not stop (about
+75 minutes in the rebuild), and no route stage has met ``DRT-1231``. The
+round's placed database holds a guide for 34,465 of its 34,478 signal nets,
+and the other 13 have no wire. Commit 30f9fab therefore makes every ECO
+round drop the wire of every signal net that has a guide (31,399 nets here)
+and route the whole die again from the guides. The retry loop of ``eco.sh``
+stays as a fallback. The change is an input of every ECO stage, so the three
+rounds run again, and the repair gives the same patch.
 
 Not yet run
 -----------
 
-The engine's route stage, its three ECO rounds and final stage, its
-sign-off, the own checks on its layout, the views, the comparison of the
-engine's views with flat timing, and both release runs.
+The engine's three ECO rounds with the whole-die reroute and its final
+stage, its sign-off, the own checks on its layout, the views, the
+comparison of the engine's views with flat timing, and the engine's
+release run.

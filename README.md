@@ -6,7 +6,7 @@ kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emul
 
 The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engine's picture and its static IR maps (drawn by `scripts/ir_map.py` from sign-off's voltage tables) are of the engine's final layout of the clean-checkout build below: [runs/engine/sle_engine_ir_VDD.png](runs/engine/sle_engine_ir_VDD.png), [runs/engine/sle_engine_ir_VDD_EV.png](runs/engine/sle_engine_ir_VDD_EV.png) and [runs/engine/sle_engine_ir_VSS.png](runs/engine/sle_engine_ir_VSS.png).
 
-**Status: not signed off at the current RTL.** Commit 1bad434 changed the engine's RTL: a stimulus beat that the port transferred in the cycle in which an ABORT reached the sequencer was lost, and the bench sweep `abort last beat` now covers that cycle ([record](runs/verification.rst)). The engine is therefore being built again from synthesis in one `make -j2 signoff` in a fresh clone of 1bad434 with an empty `build/` link. Its sign-off, the own checks on its layout, the views and both release runs are still to come. The tile's RTL and flow did not change. Its rebuild in that clone gave the same layout and figures as before and **SIGNOFF PASS** (27 checks with the lock compared, `--record`).
+**Status: not signed off at the current RTL.** Commit 1bad434 changed the engine's RTL: a stimulus beat that the port transferred in the cycle in which an ABORT reached the sequencer was lost, and the bench sweep `abort last beat` now covers that cycle ([record](runs/verification.rst)). The engine is therefore being built again from synthesis with `make -j2 signoff` in a fresh clone with an empty `build/` link. Its route stage gave no DRC violation with setup +13.5 ps at SS and hold -11.3 ps at FF. The first ECO round inserted 1,685 hold buffers, and its route of the patch stopped twice on a pin without an access point (`DRT-1231`), so commit 30f9fab makes every ECO round route the whole die again from its global-route guides, which took 54 minutes in the route stage. The three ECO rounds are running again with it. The engine's sign-off, the own checks on its layout, the views and its release run are still to come ([record](runs/stimulus_fix_build.rst)). The tile's RTL and flow did not change. Its rebuild in that clone gave the same layout and figures as before and **SIGNOFF PASS** (27 checks with the lock compared, `--record`), and its release run passed (28 checks).
 
 The last signed-off engine is the clean-checkout rebuild of commit 41ac517, whose RTL is the one before 1bad434: **SIGNOFF PASS**, 29 checks, setup +21.0 ps at SS and hold +8.2 ps at FF ([record](runs/rebuild.rst)). Its databases are not kept. The engine rows of the table below come from that rebuild, or from the previous build where the row says so, and stand for the current RTL only until the new build's sign-off replaces them. On this machine the engine's route stage takes about 2.7 hours and each of its three ECO rounds 1.3 to 1.6 hours.
 
@@ -15,7 +15,7 @@ The last signed-off engine is the clean-checkout rebuild of commit 41ac517, whos
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Evaluations per cycle | at least 32 | 32.0 | bench `+test=workload` under `signoff` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock compared, outline goal 6,258.4 um2 (the release run of the previous build passed; the rebuild's is still to run) | `signoff run signoff/sle_tile.toml -j 3 --record` in `make -j2 signoff`, clean checkout of 1bad434 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock compared, outline goal 6,258.4 um2 ; the release run (`--release`) gives SIGNOFF PASS, 28 checks | `signoff run signoff/sle_tile.toml -j 3 --record` in `make -j2 signoff`, clean checkout of 1bad434 |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, outline goal 87,500 um2 (350 x 250 um), on the RTL before 1bad434; the new build is still to run | `signoff run signoff/sle_engine.toml -j 12 --record` on the rebuild of 41ac517, [record](runs/rebuild.rst) |
 | Tile setup at SS and hold at FF | no violation | +22.1 ps and +4.9 ps, both modes; tile IR 0.25%, power 3.83 mW | tile sign-off run above |
 | Engine setup and hold, every mode | no violation | setup +21.0 ps at SS, hold +8.2 ps at FF, in func, evoff and shift at SS, TT and FF, estimates on every path through an SRAM | engine sign-off run above |
@@ -49,8 +49,7 @@ Release 1.0 is not made. It will be the build of commit 1bad434 or later once bo
 - The engine's build of commit 1bad434 is not finished (above). Until its sign-off, the engine's figures in the targets table are those of the RTL before 1bad434.
 - The closing ECO round moves an `eclk` port register that takes the edge more than 40 ps after the port registers' mean to the nearest leaf within 25 um whose sinks are within 40 ps of the mean (commit 7baf61e). On the rebuild of 41ac517 it moved `u_bridge.u_fabric_reset_eclk.sync_out` from a four-sink leaf 30 ps late, which had failed sign-off's port skew at 53.6 ps ([record](runs/rebuild.rst)). Its list of port registers repeats that of the timing rounds in `flow/engine/eco.tcl`, because moving it into the shared ECO script would have rerun every round.
 - ECO rounds on a database that earlier ECO rounds routed stop the resizer with `RSZ-0074` (no global route tree for a net) on a few nets; the round routes such a net anew and goes on when it repeats. The previous closing round met it on net `_07557_` in its last slew repair; sign-off found no slew or capacitance violation.
-- An ECO round's detailed route can stop on `DRT-1231` (a pin without an access point) on an untouched net beside the patch, after up to an hour; `eco.sh` frees that net and routes again, at most ten times, and keeps the freed pins for a rerun of the same patch (commit 2cc923f). The rebuild's first round stopped five times on four pins and then routed on the first attempt of its rerun. A run of `pin_access` alone on the placed database gave those pins access points, so no check ahead of routing finds them yet ([record](runs/rebuild.rst)).
-- Each ECO round routes over the whole die (1.3 to 2.7 hours). Routing the touched nets alone, with the others held as special wires, took 15 minutes on the previous closing round and passed LVS, but sign-off's DRC found nine corner-to-corner spacing markers between new and held wires (M2.S.6, M3.S.6), because the router does not check that rule against special wires. A check with every net regular after each round, and a reroute of the nets in its markers, passed sign-off's DRC and LVS after six rounds, but took about 60 minutes against 75 for the whole die, so it is not landed ([record](runs/engine/eco_incremental_route.rst)).
+- Each ECO round now drops every signal wire and routes the whole die again from the global-route guides (commit 30f9fab), because a route of the patch alone stopped on `DRT-1231` (a pin without an access point) on untouched nets beside the patch, five times in the rebuild's first round and twice in the first round of the stimulus fix's build, and each stop cost 10 to 70 minutes. Whether the whole-die reroute avoids the stop, and how it moves slack against the patch route, is not yet known; `eco.sh` keeps its retry loop for the stop. Routing the touched nets alone, with the others held as special wires, took 15 minutes on an earlier closing round but left corner-to-corner spacing markers (M2.S.6, M3.S.6) against the held wires, so it is not landed ([record](runs/engine/eco_incremental_route.rst)).
 - In the previous build the worst engine setup path at SS (+3.4 ps) ran from `stim_valid` through the skid buffer's count, behind the 450 ps stimulus budget, and `repair_timing` finds no move there (`RSZ-0075`). The fix of commit 1bad434 brings its close signal into the ready decision where the flush was, so that path is not longer; its slack in the new build is still to be read.
 - Engine views against flat timing (`tests/engine_abstract`): the check arcs now hold the capture clock's own early or late arrival (they took one mean lag per clock, which read `scan_in` setup 5.5 ps better than flat at SS), and the clock-to-output tables each output's own early and late arrival; the comparison passes on the previous build's final layout, every group within 1.8 ps ([record](runs/engine/views_against_flat.rst)); it has not yet run on the rebuild's views. The tile views read setup into the tiles 1.4 to 1.7 ps better than flat ([record](runs/tile/views_against_flat.rst)). The tile's early views (`flow/tile/early_views.tcl`, used by CI only) still take single values at an ideal edge.
 - The raw `frst_n` reaches the address-phase valid flag's capture enable; it is a crossing of scheme `other`, argued and exercised by bench `fabric_release`, but zero-delay simulation never shows metastability.
