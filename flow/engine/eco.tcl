@@ -275,8 +275,12 @@ foreach port [all_inputs] {
 eco_repair [list repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)]
 eco_repair [list repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN) -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
+# Hold buffers must leave setup slack for their wires. Their new nets have no
+# parasitics in this session (EST-0027), and after routing three of them on
+# the stim_valid input, each 30 to 64 ps, took its setup at SS from +33 to
+# -104 ps in the first round of the 1bad434 build.
 eco_repair [list repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
+  -setup_margin $::env(ENGINE_HOLD_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
 eco_repair [list repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)]
 eco_legalize
 

@@ -170,7 +170,9 @@ foreach target $targets {
 }
 puts "eco: $upsized cells upsized on setup paths under the margin"
 
-eco_repair [list repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
+# Leave the hold buffers' wires setup slack, as the timing rounds do
+eco_repair [list repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) \
+  -setup_margin $::env(ENGINE_HOLD_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
 eco_repair [list repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_SLEW_MARGIN)]
 eco_legalize
 

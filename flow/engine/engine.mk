@@ -9,6 +9,7 @@ ENGINE_SDC = flow/engine/sle_engine.sdc flow/engine/sle_engine_shift.sdc
 ENGINE_PLACE_DENSITY ?= 0.35
 ENGINE_SETUP_MARGIN ?= 10
 ENGINE_HOLD_MARGIN ?= 10
+ENGINE_HOLD_SETUP_MARGIN ?= 50
 # How far the tile clock pins are aimed ahead of the spine registers less the
 # tile's flat insertion delay, in ps at SS on the placement's wires. Routing
 # moved the copies a further 8 ps ahead, and the ECO rounds can only delay a
@@ -53,7 +54,7 @@ export ENGINE_TILE_LEF = $(abspath $(ENGINE_TILE_VIEWS))/sle_tile.lef
 export ENGINE_TILE_LIB_SS = $(abspath $(ENGINE_TILE_VIEWS))/sle_tile_SS.lib
 export ENGINE_TILE_LIB_FF = $(abspath $(ENGINE_TILE_VIEWS))/sle_tile_FF.lib
 export ENGINE_TILE_GDS = $(abspath $(dir $(ENGINE_TILE_VIEWS)))/6_final.gds
-export ENGINE_PLACE_DENSITY ENGINE_SETUP_MARGIN ENGINE_HOLD_MARGIN ENGINE_TILE_LEAD ENGINE_ROUTE_MAX_WNS ENGINE_ROUTE_ITERATIONS
+export ENGINE_PLACE_DENSITY ENGINE_SETUP_MARGIN ENGINE_HOLD_MARGIN ENGINE_HOLD_SETUP_MARGIN ENGINE_TILE_LEAD ENGINE_ROUTE_MAX_WNS ENGINE_ROUTE_ITERATIONS
 export ENGINE_SLEW_MARGIN ENGINE_CLOCK_SLEW
 
 ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -122,7 +123,7 @@ engine-route: engine-cts
 define engine_eco
 	@$(ENGINE_RUN) -n $(1) \
 		-i "$(ENGINE_BUILD)/$(2).odb $(ENGINE_BUILD)/tile_insertion.txt flow/engine/eco.sh flow/engine/extract.tcl flow/engine/eco_common.tcl flow/engine/eco.tcl flow/engine/branch_balance.tcl flow/engine/eco_route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
-		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_SLEW_MARGIN) $(ENGINE_CLOCK_SLEW)" \
+		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_HOLD_SETUP_MARGIN) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_SLEW_MARGIN) $(ENGINE_CLOCK_SLEW)" \
 		-o "$(ENGINE_BUILD)/$(3).odb" \
 		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco.sh $(ENGINE_BUILD) $(ENGINE_THREADS) $(2) $(3)
 endef
@@ -138,7 +139,7 @@ engine-eco2: engine-eco
 engine-eco3: engine-eco2
 	@$(ENGINE_RUN) -n eco3 \
 		-i "$(ENGINE_BUILD)/5_eco2.odb flow/engine/eco.sh flow/engine/extract.tcl flow/engine/eco_common.tcl flow/engine/eco_hold.tcl flow/engine/eco_route.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
-		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_SLEW_MARGIN)" \
+		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_HOLD_SETUP_MARGIN) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_SLEW_MARGIN)" \
 		-o "$(ENGINE_BUILD)/5_eco3.odb" \
 		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco.sh $(ENGINE_BUILD) $(ENGINE_THREADS) 5_eco2 5_eco3 flow/engine/eco_hold.tcl
 
