@@ -376,5 +376,14 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - not run
      - 60,451 um2 (with tiles)
      - ``stimulus_fix_build.rst``
+   * - engine, build of the stimulus fix, first ECO round with the whole-die reroute (30f9fab)
+     - ECO round 1 of 3, 1,685 hold buffers, 31,399 nets routed again in one attempt, 3,279 s
+     - -104.5 ps (three hold buffers on ``stim_valid``)
+     - -3,613 ps
+     - -6.0 ps
+     - 0
+     - 0
+     - 60,581 um2 (with tiles)
+     - ``stimulus_fix_build.rst``
 
 ``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the rebuild of 41ac517, before the stimulus fix).

@@ -107,10 +107,50 @@ and route the whole die again from the guides. The retry loop of ``eco.sh``
 stays as a fallback. The change is an input of every ECO stage, so the three
 rounds run again, and the repair gives the same patch.
 
+First ECO round, whole-die reroute
+----------------------------------
+
+Run again with commit 30f9fab, the round's repair gave the same patch
+(3,066 nets, the two freed pins kept), and the router took every signal net
+from its guide and finished in one attempt, in 50 min 50 s of detailed
+route and 3,279 s for the round, without ``DRT-1231``::
+
+   eco: 31397 routed nets lose their wires and are routed again from their guides
+   == eco wns_SS_ps=-104.5 hold_SS_ps=-5.7 wns_FF_ps=205.7 hold_FF_ps=-6.0 tns_ps=-3613.2 cells=126686 area_um2=60580.9 util_pct=69.5 touched_nets=3066 freed_nets=2 drc=0 slew_violations=3 clock_slew_SS_ps=55.3
+
+Setup at SS fell to -104.5 ps, TNS -3.6 ns. The worst path runs from
+``stim_valid`` to the skid buffer's count through three new hold buffers::
+
+   63.84 1084.73 v hold7198/Y (BUFx2_ASAP7_75t_R)
+   24.55 1109.28 v input122/Y (BUFx12f_ASAP7_75t_L)
+   52.70 1161.98 v hold7199/Y (BUFx2_ASAP7_75t_R)
+   ...
+   30.31 1232.32 v hold7200/Y (BUFx2_ASAP7_75t_R)
+   -104.51   slack (VIOLATED)
+
+On the route stage's database and extraction, the round's input, the
+``stim_valid`` paths had +33.4 ps of setup at SS and +23.4 ps of hold at FF,
+so no hold repair was due on them. The hold repair runs with no estimated
+parasitics for new nets (``EST-0027 no estimated parasitics. Using wire
+load models.``) and without a setup margin, and the round's own session,
+with the patch and the earlier parasitics, already reads -42 ps through
+those buffers. The reroute is not the cause: the patch is the one that the
+route of the patch alone would have had. A run of the same repair with
+``-setup_margin 50`` on the hold repair, on the same input, inserted 1,683
+hold buffers, left every hold endpoint at 10 ps or more at FF, kept setup at
+SS at +11.1 ps by the session's estimate, and left the ``stim_valid`` paths
+at +69.5 ps. Commit 8c7b072 gives the hold repair of every round that margin
+(``ENGINE_HOLD_SETUP_MARGIN``, 50 ps).
+
+The build in progress did not take that commit. Its second round repaired
+setup to -12.7 ps by its estimate (61 cells resized, RSZ-0075 on the
+``stim_valid`` cone), added 181 hold buffers and routes 500 nets.
+
 Not yet run
 -----------
 
-The engine's three ECO rounds with the whole-die reroute and its final
-stage, its sign-off, the own checks on its layout, the views, the
-comparison of the engine's views with flat timing, and the engine's
-release run.
+The second and closing ECO rounds and the final stage were running, and
+the engine's sign-off, the own checks on its layout, the views, the
+comparison of the engine's views with flat timing and the engine's release
+run were still to come. The three ECO rounds with commit 8c7b072 have not
+run.
