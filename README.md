@@ -50,7 +50,7 @@ Release 1.0 is not made. It will be the build of commit 1bad434 or later once bo
 - The closing ECO round moves an `eclk` port register that takes the edge more than 40 ps after the port registers' mean to the nearest leaf within 25 um whose sinks are within 40 ps of the mean (commit 7baf61e). On the rebuild of 41ac517 it moved `u_bridge.u_fabric_reset_eclk.sync_out` from a four-sink leaf 30 ps late, which had failed sign-off's port skew at 53.6 ps ([record](runs/rebuild.rst)). Its list of port registers repeats that of the timing rounds in `flow/engine/eco.tcl`, because moving it into the shared ECO script would have rerun every round.
 - ECO rounds on a database that earlier ECO rounds routed stop the resizer with `RSZ-0074` (no global route tree for a net) on a few nets; the round routes such a net anew and goes on when it repeats. The previous closing round met it on net `_07557_` in its last slew repair; sign-off found no slew or capacitance violation.
 - Each ECO round now drops every signal wire and routes the whole die again from the global-route guides (commit 30f9fab), because a route of the patch alone stopped on `DRT-1231` (a pin without an access point) on untouched nets beside the patch, five times in the rebuild's first round and twice in the first round of the stimulus fix's build, and each stop cost 10 to 70 minutes. Whether the whole-die reroute avoids the stop, and how it moves slack against the patch route, is not yet known; `eco.sh` keeps its retry loop for the stop. Routing the touched nets alone, with the others held as special wires, took 15 minutes on an earlier closing round but left corner-to-corner spacing markers (M2.S.6, M3.S.6) against the held wires, so it is not landed ([record](runs/engine/eco_incremental_route.rst)).
-- In the previous build the worst engine setup path at SS (+3.4 ps) ran from `stim_valid` through the skid buffer's count, behind the 450 ps stimulus budget, and `repair_timing` finds no move there (`RSZ-0075`). The fix of commit 1bad434 brings its close signal into the ready decision where the flush was, so that path is not longer; its slack in the new build is still to be read.
+- In the previous build the worst engine setup path at SS (+3.4 ps) ran from `stim_valid` through the skid buffer's count, behind the 450 ps stimulus budget, and `repair_timing` finds no move there (`RSZ-0075`). The fix of commit 1bad434 brings its close signal into the ready decision where the flush was, so that path is not longer. In the build of 1bad434 it had +33.4 ps after the route stage, on sign-off's extraction, before the first ECO round's hold buffers took it to -104.5 ps (above).
 - Engine views against flat timing (`tests/engine_abstract`): the check arcs now hold the capture clock's own early or late arrival (they took one mean lag per clock, which read `scan_in` setup 5.5 ps better than flat at SS), and the clock-to-output tables each output's own early and late arrival; the comparison passes on the previous build's final layout, every group within 1.8 ps ([record](runs/engine/views_against_flat.rst)); it has not yet run on the rebuild's views. The tile views read setup into the tiles 1.4 to 1.7 ps better than flat ([record](runs/tile/views_against_flat.rst)). The tile's early views (`flow/tile/early_views.tcl`, used by CI only) still take single values at an ideal edge.
 - The raw `frst_n` reaches the address-phase valid flag's capture enable; it is a crossing of scheme `other`, argued and exercised by bench `fabric_release`, but zero-delay simulation never shows metastability.
 - The four-state runs on the final netlist are zero-delay, and the netlist's `erst_n` sweep takes 135 of the RTL sweep's 360 cases; it passed on the previous build's netlist and on the rebuild's ([record](runs/verification.rst)). Its check of `scan_out` in reset covers the tile chains' outputs `scan_out[15:0]` only, as the interface table defines them.
