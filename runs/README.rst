@@ -385,5 +385,14 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 0
      - 60,581 um2 (with tiles)
      - ``stimulus_fix_build.rst``
+   * - engine, build of the stimulus fix, second ECO round (30f9fab)
+     - ECO round 2 of 3, 181 hold buffers, 500 nets touched, whole die routed again in one attempt, 3,713 s
+     - +9.9 ps
+     - 0
+     - +1.7 ps
+     - 0
+     - 0
+     - 60,596 um2 (with tiles)
+     - ``stimulus_fix_build.rst``
 
 ``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the rebuild of 41ac517, before the stimulus fix).

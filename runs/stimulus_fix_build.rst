@@ -142,15 +142,21 @@ SS at +11.1 ps by the session's estimate, and left the ``stim_valid`` paths
 at +69.5 ps. Commit 8c7b072 gives the hold repair of every round that margin
 (``ENGINE_HOLD_SETUP_MARGIN``, 50 ps).
 
-The build in progress did not take that commit. Its second round repaired
-setup to -12.7 ps by its estimate (61 cells resized, RSZ-0075 on the
-``stim_valid`` cone), added 181 hold buffers and routes 500 nets.
+Second ECO round
+----------------
+
+The build in progress did not take that commit. Its second round resized
+61 cells and repaired setup to -12.7 ps by its own estimate (``RSZ-0075`` on
+the ``stim_valid`` cone), added 181 hold buffers, and routed the whole die
+again in one attempt (57 minutes of detailed route, 3,713 s for the round).
+On its extraction the setup loss was gone::
+
+   == eco2 wns_SS_ps=9.9 hold_SS_ps=8.1 wns_FF_ps=251.1 hold_FF_ps=1.7 tns_ps=0.0 cells=126937 area_um2=60596.3 util_pct=69.5 touched_nets=500 freed_nets=0 drc=0 slew_violations=0 clock_slew_SS_ps=55.2
 
 Not yet run
 -----------
 
-The second and closing ECO rounds and the final stage were running, and
-the engine's sign-off, the own checks on its layout, the views, the
-comparison of the engine's views with flat timing and the engine's release
-run were still to come. The three ECO rounds with commit 8c7b072 have not
-run.
+The closing ECO round and the final stage were running at landing, and the
+engine's sign-off, the own checks on its layout, the views, the comparison
+of the engine's views with flat timing and the engine's release run were
+still to come. The three ECO rounds with commit 8c7b072 have not run.

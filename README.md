@@ -6,7 +6,7 @@ kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emul
 
 The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engine's picture and its static IR maps (drawn by `scripts/ir_map.py` from sign-off's voltage tables) are of the engine's final layout of the clean-checkout build below: [runs/engine/sle_engine_ir_VDD.png](runs/engine/sle_engine_ir_VDD.png), [runs/engine/sle_engine_ir_VDD_EV.png](runs/engine/sle_engine_ir_VDD_EV.png) and [runs/engine/sle_engine_ir_VSS.png](runs/engine/sle_engine_ir_VSS.png).
 
-**Status: not signed off at the current RTL.** Commit 1bad434 changed the engine's RTL: a stimulus beat that the port transferred in the cycle in which an ABORT reached the sequencer was lost, and the bench sweep `abort last beat` now covers that cycle ([record](runs/verification.rst)). The engine is therefore being built again from synthesis with `make -j2 signoff` in a fresh clone with an empty `build/` link. Its route stage gave no DRC violation with setup +13.5 ps at SS and hold -11.3 ps at FF. The first ECO round inserted 1,685 hold buffers, and its route of the patch stopped twice on a pin without an access point (`DRT-1231`), so commit 30f9fab makes every ECO round route the whole die again from its global-route guides. Run again with it, the round routed in one attempt (51 minutes of detailed route), but setup at SS fell to -104.5 ps, because its hold repair put three buffers on the `stim_valid` input, whose paths had +23 ps of hold and +33 ps of setup. Commit 8c7b072 gives the hold repair of every round 50 ps of setup margin, and on the same input the repair then keeps setup at +11 ps by its own estimate. The build in progress goes on without it, so its later rounds must recover that setup. The engine's sign-off, the own checks on its layout, the views and its release run are still to come ([record](runs/stimulus_fix_build.rst)). The tile's RTL and flow did not change. Its rebuild in that clone gave the same layout and figures as before and **SIGNOFF PASS** (27 checks with the lock compared, `--record`), and its release run passed (28 checks).
+**Status: not signed off at the current RTL.** Commit 1bad434 changed the engine's RTL: a stimulus beat that the port transferred in the cycle in which an ABORT reached the sequencer was lost, and the bench sweep `abort last beat` now covers that cycle ([record](runs/verification.rst)). The engine is therefore being built again from synthesis with `make -j2 signoff` in a fresh clone with an empty `build/` link. Its route stage gave no DRC violation with setup +13.5 ps at SS and hold -11.3 ps at FF. The first ECO round inserted 1,685 hold buffers, and its route of the patch stopped twice on a pin without an access point (`DRT-1231`), so commit 30f9fab makes every ECO round route the whole die again from its global-route guides. Run again with it, the round routed in one attempt (51 minutes of detailed route), but setup at SS fell to -104.5 ps, because its hold repair put three buffers on the `stim_valid` input, whose paths had +23 ps of hold and +33 ps of setup. Commit 8c7b072 gives the hold repair of every round 50 ps of setup margin, and on the same input the repair then keeps setup at +11 ps by its own estimate. The build in progress goes on without it. Its second round recovered that setup (+9.9 ps at SS, hold +1.7 ps at FF, no DRC violation), and its closing round was running at landing. The engine's sign-off, the own checks on its layout, the views and its release run are still to come ([record](runs/stimulus_fix_build.rst)). The tile's RTL and flow did not change. Its rebuild in that clone gave the same layout and figures as before and **SIGNOFF PASS** (27 checks with the lock compared, `--record`), and its release run passed (28 checks).
 
 The last signed-off engine is the clean-checkout rebuild of commit 41ac517, whose RTL is the one before 1bad434: **SIGNOFF PASS**, 29 checks, setup +21.0 ps at SS and hold +8.2 ps at FF ([record](runs/rebuild.rst)). Its databases are not kept. The engine rows of the table below come from that rebuild, or from the previous build where the row says so, and stand for the current RTL only until the new build's sign-off replaces them. On this machine the engine's route stage takes about 2.7 hours and each of its three ECO rounds 1.3 to 1.6 hours.
 
