@@ -134,8 +134,8 @@ reason = "erst_n is synchronized into eclk, and frst_n into eclk and fclk, in th
 # command queue: Gray pointers and the words they qualify
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.u_cmd_fifo.write_gray*", "u_bridge.u_cmd_fifo.read_gray*", "u_bridge.u_cmd_fifo.read_binary[3]", "u_bridge.u_cmd_fifo.write_binary[3]"]
-reason = "Gray pointers of the command queue, one bit changes per push or pop; a Gray count's top bit equals its binary count's, so synthesis keeps one register for read_gray[3] under the name read_binary[3], and since the reset change of DR-25 and DR-28 one for write_gray[3] under the name write_binary[3]"
+from = ["u_bridge.u_cmd_fifo.write_gray*", "u_bridge.u_cmd_fifo.read_gray*", "u_bridge.u_cmd_fifo.*_binary[3]"]
+reason = "Gray pointers of the command queue, one bit changes per push or pop; a Gray count's top bit equals its binary count's, so synthesis keeps one register for each pointer's bit 3 under either name, and which one it keeps changes from one synthesis to the next"
 
 [[crossing]]
 scheme = "qualified"
