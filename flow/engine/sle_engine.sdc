@@ -89,9 +89,13 @@ set_output_delay {*}$fclk_outside -max 400 $fclk_chain_outputs
 set_output_delay {*}$fclk_outside -min 0 $fclk_chain_outputs
 
 if {$engine_mode eq "flow"} {
-  # Leave scan_en untimed in the flow, where it is free so that shift paths get
-  # hold repair at the functional clocks. Shift mode times it at 10 ns.
-  set_false_path -from [get_ports scan_en]
+  # Time scan_en for hold only in the flow, where it is free so that shift
+  # paths get hold repair at the functional clocks. Shift mode times its setup
+  # at 10 ns, and its hold there equals this one, which a build of 1bad434
+  # missed by 2.6 ps at FF with scan_en cut here.
+  set_input_delay {*}$eclk_outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$fclk_outside -min 0 -add_delay [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # eclk and fclk crossings
