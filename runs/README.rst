@@ -394,5 +394,14 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 0
      - 60,596 um2 (with tiles)
      - ``stimulus_fix_build.rst``
+   * - engine, build of the stimulus fix, closing ECO round, final stage and sign-off with ``--record`` (30f9fab)
+     - sign-off, SIGNOFF FAIL on ``crossings`` (a Gray bit kept under the other name) and ``slack`` (shift hold -2.6 ps at FF, ``scan_en``), 27 items passed
+     - +8.1 ps
+     - 0
+     - -2.6 ps (shift mode)
+     - 0
+     - 0
+     - 60,597 um2 (with tiles)
+     - ``stimulus_fix_build.rst``
 
 ``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the rebuild of 41ac517, before the stimulus fix).

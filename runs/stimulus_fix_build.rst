@@ -153,10 +153,62 @@ On its extraction the setup loss was gone::
 
    == eco2 wns_SS_ps=9.9 hold_SS_ps=8.1 wns_FF_ps=251.1 hold_FF_ps=1.7 tns_ps=0.0 cells=126937 area_um2=60596.3 util_pct=69.5 touched_nets=500 freed_nets=0 drc=0 slew_violations=0 clock_slew_SS_ps=55.2
 
+Closing round, final stage and sign-off
+---------------------------------------
+
+The closing round moved no port register, upsized nothing, met
+``RSZ-0074`` once (net ``_03713_``, left as it was when it repeated) and
+routed 26 touched nets with the whole die in one attempt (3,645 s). The
+final stage took 76 s::
+
+   == eco3 wns_SS_ps=7.6 hold_SS_ps=13.0 wns_FF_ps=252.2 hold_FF_ps=9.0 tns_ps=0.0 cells=126951 area_um2=60597.1 util_pct=69.5 touched_nets=26 freed_nets=0 drc=0 slew_violations=0 clock_slew_SS_ps=55.2
+
+``signoff run signoff/sle_engine.toml -j 12 --record`` on that layout (in
+``make -j2 signoff``, clone at 574a831) failed on two checks and passed the
+other 27, DRC, LVS, IR, clocks, gate-level simulation and equivalence among
+them::
+
+   FAIL  crossings    14 of 15 items passed, 128 s
+           fail synchroniser/u_bridge.u_cmd_fifo.write_gray*: u_bridge.u_cmd_fifo.write_binary[3]: matches no crossing that an earlier entry has not taken
+   FAIL  slack        53 of 54 items passed, 149 s
+           fail hold/shift/FF: -0.002642 ns (at least 0), scan_en to u_pair4/seq_stop$_SDFF_PN0_/SE; 1 of 18179 endpoints miss, by 0.002642 ns in all
+   SIGNOFF FAIL sle_engine (not signed off): 27 passed; failed: crossings, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +8.1 ps at SS, 24,021 synthesized cells, power
+111.74 mW, wire 525,850 um. ``runs/signoff.csv`` keeps the figures of the
+rebuild of 41ac517, since this level is not signed off.
+
+Crossings. The top bits of a Gray count and its binary count are equal
+registers, and synthesis keeps one of them. The earlier builds kept
+``write_binary[3]`` and ``read_binary[3]``, this one ``write_gray[3]`` and
+``read_binary[3]``, so the entry's explicit ``write_binary[3]`` matched
+nothing. Commit eae0fe5 lists ``*_binary[3]`` beside the Gray patterns,
+which matches either outcome; ``--only crossings`` on this layout then
+passed, 15 of 15.
+
+Shift-mode hold. The flow cut every path from ``scan_en``, so no stage
+repaired the scan enable's hold, which earlier builds met with a few ps to
+spare. Commit 08bb593 times ``scan_en`` for hold in the flow (minimum input
+delay 0 on both clocks, setup cut), the same check as shift mode's. Read on
+this final layout with sign-off's parasitics, it shows the same endpoint at
+-3.2 ps at FF::
+
+   258.65 v input external delay
+    23.46  295.78 v input59/Y (BUFx12_ASAP7_75t_R)
+    17.90  313.68 v wire2999/Y (BUFx24_ASAP7_75t_R)
+    18.54  332.22 v u_pair4/seq_stop$_SDFF_PN0_/SE (SDFHx1_ASAP7_75t_L)
+   323.82 ^ u_pair4/seq_stop$_SDFF_PN0_/CLK, 8.00 uncertainty, 3.58 hold
+    -3.18   slack (VIOLATED)
+
+Own checks on this layout, run beside the sign-off: UPF check, threshold
+mix (top 33,332 logic cells, SLVT 0%), floorplan targets (29 passed) and
+scan shift (the engine's 22 chains in 469 s) passed. The four-state runs,
+flat timing and clock arrival were running at landing.
+
 Not yet run
 -----------
 
-The closing ECO round and the final stage were running at landing, and the
-engine's sign-off, the own checks on its layout, the views, the comparison
-of the engine's views with flat timing and the engine's release run were
-still to come. The three ECO rounds with commit 8c7b072 have not run.
+A build with commits 8c7b072 (hold repair setup margin), eae0fe5 and
+08bb593. The SDC change reruns the engine from synthesis. The engine's
+views, the comparison of its views with flat timing and its release run
+wait for a layout that signs off.

@@ -6,9 +6,9 @@ kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emul
 
 The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engine's picture and its static IR maps (drawn by `scripts/ir_map.py` from sign-off's voltage tables) are of the engine's final layout of the clean-checkout build below: [runs/engine/sle_engine_ir_VDD.png](runs/engine/sle_engine_ir_VDD.png), [runs/engine/sle_engine_ir_VDD_EV.png](runs/engine/sle_engine_ir_VDD_EV.png) and [runs/engine/sle_engine_ir_VSS.png](runs/engine/sle_engine_ir_VSS.png).
 
-**Status: not signed off at the current RTL.** Commit 1bad434 changed the engine's RTL: a stimulus beat that the port transferred in the cycle in which an ABORT reached the sequencer was lost, and the bench sweep `abort last beat` now covers that cycle ([record](runs/verification.rst)). The engine is therefore being built again from synthesis with `make -j2 signoff` in a fresh clone with an empty `build/` link. Its route stage gave no DRC violation with setup +13.5 ps at SS and hold -11.3 ps at FF. The first ECO round inserted 1,685 hold buffers, and its route of the patch stopped twice on a pin without an access point (`DRT-1231`), so commit 30f9fab makes every ECO round route the whole die again from its global-route guides. Run again with it, the round routed in one attempt (51 minutes of detailed route), but setup at SS fell to -104.5 ps, because its hold repair put three buffers on the `stim_valid` input, whose paths had +23 ps of hold and +33 ps of setup. Commit 8c7b072 gives the hold repair of every round 50 ps of setup margin, and on the same input the repair then keeps setup at +11 ps by its own estimate. The build in progress goes on without it. Its second round recovered that setup (+9.9 ps at SS, hold +1.7 ps at FF, no DRC violation), and its closing round was running at landing. The engine's sign-off, the own checks on its layout, the views and its release run are still to come ([record](runs/stimulus_fix_build.rst)). The tile's RTL and flow did not change. Its rebuild in that clone gave the same layout and figures as before and **SIGNOFF PASS** (27 checks with the lock compared, `--record`), and its release run passed (28 checks).
+**Status: not signed off at the current RTL.** Commit 1bad434 changed the engine's RTL: a stimulus beat that the port transferred in the cycle in which an ABORT reached the sequencer was lost, and the bench sweep `abort last beat` now covers that cycle ([record](runs/verification.rst)). The engine was built again from synthesis with `make -j2 signoff` in a fresh clone with an empty `build/` link, and its sign-off gives **SIGNOFF FAIL** with 27 checks passed: `crossings` fails because this synthesis kept the command queue's Gray bit 3 under the other of its two names, and `slack` on one shift-mode hold path of `scan_en` (-2.6 ps at FF), which the flow had never timed. Setup is +8.1 ps at SS, and DRC, LVS, IR, clocks and gate-level simulation pass. Commits eae0fe5 (the crossing entry takes either name) and 08bb593 (the flow times `scan_en` for hold) fix both, and `--only crossings` passes on that layout. On the way, commit 30f9fab made every ECO round route the whole die again from its guides, after the patch route stopped twice on a pin without an access point (`DRT-1231`), and commit 8c7b072 gives the ECO hold repair 50 ps of setup margin, after its first round put three hold buffers on the `stim_valid` input (-104.5 ps, recovered by the second round). A build with those four commits has not run ([record](runs/stimulus_fix_build.rst)). The tile's RTL and flow did not change. Its rebuild in that clone gave the same layout and figures as before and **SIGNOFF PASS** (27 checks with the lock compared, `--record`), and its release run passed (28 checks).
 
-The last signed-off engine is the clean-checkout rebuild of commit 41ac517, whose RTL is the one before 1bad434: **SIGNOFF PASS**, 29 checks, setup +21.0 ps at SS and hold +8.2 ps at FF ([record](runs/rebuild.rst)). Its databases are not kept. The engine rows of the table below come from that rebuild, or from the previous build where the row says so, and stand for the current RTL only until the new build's sign-off replaces them. On this machine the engine's route stage takes about 2.7 hours and each of its three ECO rounds 1.3 to 1.6 hours.
+The last signed-off engine is the clean-checkout rebuild of commit 41ac517, whose RTL is the one before 1bad434: **SIGNOFF PASS**, 29 checks, setup +21.0 ps at SS and hold +8.2 ps at FF ([record](runs/rebuild.rst)). Its databases are not kept. The engine rows of the table below come from that rebuild, or from the previous build where the row says so, and stand for the current RTL only until a build of it signs off. On this machine the engine's route stage takes about 2.7 hours and each of its three ECO rounds 1.3 to 1.6 hours.
 
 ## Targets
 
@@ -46,10 +46,10 @@ Release 1.0 is not made. It will be the build of commit 1bad434 or later once bo
 
 ## Open items
 
-- The engine's build of commit 1bad434 is not finished (above). Until its sign-off, the engine's figures in the targets table are those of the RTL before 1bad434.
+- The engine of the current RTL is not signed off (above). Until a build with commits 8c7b072, eae0fe5 and 08bb593 signs off, the engine's figures in the targets table are those of the RTL before 1bad434.
 - The closing ECO round moves an `eclk` port register that takes the edge more than 40 ps after the port registers' mean to the nearest leaf within 25 um whose sinks are within 40 ps of the mean (commit 7baf61e). On the rebuild of 41ac517 it moved `u_bridge.u_fabric_reset_eclk.sync_out` from a four-sink leaf 30 ps late, which had failed sign-off's port skew at 53.6 ps ([record](runs/rebuild.rst)). Its list of port registers repeats that of the timing rounds in `flow/engine/eco.tcl`, because moving it into the shared ECO script would have rerun every round.
 - ECO rounds on a database that earlier ECO rounds routed stop the resizer with `RSZ-0074` (no global route tree for a net) on a few nets; the round routes such a net anew and goes on when it repeats. The previous closing round met it on net `_07557_` in its last slew repair; sign-off found no slew or capacitance violation.
-- Each ECO round now drops every signal wire and routes the whole die again from the global-route guides (commit 30f9fab), because a route of the patch alone stopped on `DRT-1231` (a pin without an access point) on untouched nets beside the patch, five times in the rebuild's first round and twice in the first round of the stimulus fix's build, and each stop cost 10 to 70 minutes. Whether the whole-die reroute avoids the stop, and how it moves slack against the patch route, is not yet known; `eco.sh` keeps its retry loop for the stop. Routing the touched nets alone, with the others held as special wires, took 15 minutes on an earlier closing round but left corner-to-corner spacing markers (M2.S.6, M3.S.6) against the held wires, so it is not landed ([record](runs/engine/eco_incremental_route.rst)).
+- Each ECO round now drops every signal wire and routes the whole die again from the global-route guides (commit 30f9fab), because a route of the patch alone stopped on `DRT-1231` (a pin without an access point) on untouched nets beside the patch, five times in the rebuild's first round and twice in the first round of the stimulus fix's build, and each stop cost 10 to 70 minutes. In the build of 1bad434 all three rounds then routed in one attempt each, in 51 to 57 minutes of detailed route; how the reroute moves slack against a route of the patch alone was not compared. `eco.sh` keeps its retry loop for the stop. Routing the touched nets alone, with the others held as special wires, took 15 minutes on an earlier closing round but left corner-to-corner spacing markers (M2.S.6, M3.S.6) against the held wires, so it is not landed ([record](runs/engine/eco_incremental_route.rst)).
 - In the previous build the worst engine setup path at SS (+3.4 ps) ran from `stim_valid` through the skid buffer's count, behind the 450 ps stimulus budget, and `repair_timing` finds no move there (`RSZ-0075`). The fix of commit 1bad434 brings its close signal into the ready decision where the flush was, so that path is not longer. In the build of 1bad434 it had +33.4 ps after the route stage, on sign-off's extraction, before the first ECO round's hold buffers took it to -104.5 ps (above).
 - Engine views against flat timing (`tests/engine_abstract`): the check arcs now hold the capture clock's own early or late arrival (they took one mean lag per clock, which read `scan_in` setup 5.5 ps better than flat at SS), and the clock-to-output tables each output's own early and late arrival; the comparison passes on the previous build's final layout, every group within 1.8 ps ([record](runs/engine/views_against_flat.rst)); it has not yet run on the rebuild's views. The tile views read setup into the tiles 1.4 to 1.7 ps better than flat ([record](runs/tile/views_against_flat.rst)). The tile's early views (`flow/tile/early_views.tcl`, used by CI only) still take single values at an ideal edge.
 - The raw `frst_n` reaches the address-phase valid flag's capture enable; it is a crossing of scheme `other`, argued and exercised by bench `fabric_release`, but zero-delay simulation never shows metastability.
