@@ -200,10 +200,36 @@ this final layout with sign-off's parasitics, it shows the same endpoint at
    323.82 ^ u_pair4/seq_stop$_SDFF_PN0_/CLK, 8.00 uncertainty, 3.58 hold
     -3.18   slack (VIOLATED)
 
-Own checks on this layout, run beside the sign-off: UPF check, threshold
-mix (top 33,332 logic cells, SLVT 0%), floorplan targets (29 passed) and
-scan shift (the engine's 22 chains in 469 s) passed. The four-state runs,
-flat timing and clock arrival were running at landing.
+Own checks on this layout (``scripts/own_checks.sh``, run beside and after
+the sign-off) all passed: UPF check (344 clamps isolate 344 tile outputs),
+threshold mix (top 33,332 logic cells, SLVT 0%), floorplan targets (29
+passed), scan shift (the engine's 22 chains in 469 s), four-state runs
+(627 s, the netlist's ``erst_n`` sweep 135 of 135), flat timing (757 s) and
+clock arrival (161 s). The equivalence proofs ran on the RTL of 1bad434
+(``verification.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing, worst slack
+     - func
+     - evoff
+     - shift
+   * - setup SS
+     - +179.9 ps
+     - +237.3 ps
+     - +3,233.3 ps
+   * - hold SS
+     - +86.9 ps
+     - +86.9 ps
+     - +86.9 ps
+   * - hold FF
+     - +22.8 ps
+     - +22.8 ps
+     - +22.8 ps
+
+Clock arrival: every tile's mean within 10.9 ps of the spine's at SS
+(-10.9 to +6.1 ps) and 12.8 ps at FF (-0.1 to +12.8 ps).
 
 Not yet run
 -----------
