@@ -235,6 +235,10 @@ Not yet run
 -----------
 
 A build with commits 8c7b072 (hold repair setup margin), eae0fe5 and
-08bb593. The SDC change reruns the engine from synthesis. The engine's
+08bb593. The SDC change reruns the engine from synthesis. Started in the
+same clone at 49e694c, its placement and clock tree gave the same
+summaries as above (the scan enable's hold is met at the clock tree on
+estimated wires), and its route stage was running when the session
+ended. The engine's
 views, the comparison of its views with flat timing and its release run
 wait for a layout that signs off.
