@@ -282,7 +282,7 @@ The plan was reviewed against the requirements, before design work and again aft
 Rows covered by layout runs
 ---------------------------
 
-Rows whose cover is a layout or sign-off check hold only once a run of the present flow shows them. On the 350 x 250 um outline they are shown by the sign-off run of the clean-checkout build after its closing ECO round (run record: Whole build from a clean checkout), which gave SIGNOFF PASS with 29 checks, and by the own checks on the same layout.
+Rows whose cover is a layout or sign-off check hold only once a run of the present flow shows them. On the 350 x 250 um outline they are shown by the engine's sign-off run in the clean-checkout build of commit f1057d2 (run record: Build of the stimulus fix), which gave SIGNOFF PASS with 29 checks after the closing ECO round, and by the own checks on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ Rows whose cover is a layout or sign-off check hold only once a run of the prese
      - Shown
      - Open
    * - DR-19, DR-23, DR-25, R-3
-     - Every timing item passed in ``func``, ``evoff`` and ``shift`` at SS, TT and FF (setup +3.4 ps, hold +9.9 ps); no raw reset pin reaches an output, and every port path has its slack in the report.
+     - Every timing item passed in ``func``, ``evoff`` and ``shift`` at SS, TT and FF (setup +8.3 ps, hold +6.7 ps); no raw reset pin reaches an output, and every port path has its slack in the report.
      - none
    * - F-1, F-2, F-5
      - Route with no violation after three ECO rounds; sign-off ``drc``, ``lvs`` and ``routing`` passed.
@@ -300,13 +300,13 @@ Rows whose cover is a layout or sign-off check hold only once a run of the prese
      - ``crossings`` passed, the Gray pointer bit's register name included.
      - none
    * - DR-21, DR-22, DR-24, DR-26, DR-31
-     - ``ir`` passed on every rail with the tiles' own power and the one 50 um bump lattice: ``VDD`` 1.66%, ``VDD_EV`` 0.37%, ``VSS`` 1.31% against 1.9%; the ``die_area_um2`` goal passed at 87,500 um2. ``scripts/check_floorplan.tcl`` runs in CI on the bump table.
+     - ``ir`` passed on every rail with the tiles' own power and the one 50 um bump lattice: ``VDD`` 1.66%, ``VDD_EV`` 0.37%, ``VSS`` 1.30% against 1.9%; the ``die_area_um2`` goal passed at 87,500 um2. ``scripts/check_floorplan.tcl`` runs in CI on the bump table.
      - none
    * - F-3
-     - ``tests/clock_arrival`` passed: every tile copy's mean within 5.0 ps of the spine's at SS and 6.1 ps at FF. ``tests/flat_timing`` passed in every mode (setup +216.6 ps at SS, hold +20.3 ps at FF).
+     - ``tests/clock_arrival`` passed: every tile copy's mean within 11.9 ps of the spine's at SS and 7.8 ps at FF. ``tests/flat_timing`` passed in every mode (setup +174.4 ps at SS, hold +22.3 ps at FF).
      - none
    * - F-4
-     - The clock-tree stage ended within its 15 ps bar (tile pins at 322.2 ps against a target of 334.6 ps at SS), and ``clocks`` passed with ``port_skew`` of ``eclk`` at 37.5 ps against 50.
+     - The clock-tree stage ended within its 15 ps bar (tile pins at 327.8 ps against a target of 338.3 ps at SS), and ``clocks`` passed with ``port_skew`` of ``eclk`` at 39.0 ps against 50.
      - none
    * - DR-14
      - ``tests/scan_shift`` passed on both final netlists, the engine's 22 chains included.

@@ -515,13 +515,13 @@ The engine has 22 scan chains, each inside one clock domain and one power domain
    * - 16 to 19
      - ``eclk``
      - the spine
-     - 1,018, 1,020, 1,024 and 1,018
+     - 1,019, 1,023, 1,023 and 1,016
    * - 20 and 21
      - ``fclk``
      - the spine
-     - 521 and 524
+     - 527 and 518
 
-The lengths are from the scan chain report that each level's placement writes (``reports/scan_chains.txt``). The engine's chains are those of the placement built from commit 8bd2730, whose synthesis, scan and placement scripts are those of the current flow. The tile's placement built from commit bc127e5 gives the same two chains of 1,146.
+The lengths are from the scan chain report that each level's placement writes (``reports/scan_chains.txt``). The figures are those of both levels' placements in the clean-checkout build of commit f1057d2.
 
 What the chip provides
 ----------------------

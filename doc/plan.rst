@@ -120,18 +120,18 @@ The whole engine is counted below as eight times the tile plus the top. Logic ce
      - 49,814
    * - Top
      - 15,000
-     - 23,959
-     - 26,829
-     - 31,833
-     - 125,250
+     - 24,021
+     - 27,019
+     - 33,335
+     - 126,926
    * - Engine, eight tiles and the top
      - 223,000
-     - 203,935
-     - 184,309
-     - 197,849
-     - 523,762
+     - 203,997
+     - 184,499
+     - 199,351
+     - 525,438
 
-The synthesized and placed figures come from databases built from commit 8bd2730 (the placed ones from ``3_place.odb`` of each level). The routed ones come from the final layouts of the clean-checkout build, the tile's of commit bc127e5 and the engine's after its closing ECO round with the flow of commit 478d2d5 (``6_final.odb``), counted by ``scripts/cell_count.tcl``. The tile drops its synthesis buffers at the floorplan and placement adds its own, so it places fewer cells than it synthesizes. The top's count grows from placement to the final layout by the clock trees, the hold buffers, the repair of the long spine wires and the three ECO rounds. With their taps, the placed levels hold 20,685 cells a tile and 31,750 in the top, 197,230 in the engine. In the routed rows the tile adds 1,000 taps, 13,068 fillers and 14,994 decaps to its logic, and the top 4,921 taps, 21,136 fillers and 67,360 decaps. The final engine therefore counts 197,849 logic instances against the estimate of 223,000, and 523,762 with the taps, fillers and decaps that fill its rows, beside its 16 SRAMs.
+The figures come from the clean-checkout build of commit f1057d2 (``make -j2 signoff``), the placed ones from ``3_place.odb`` of each level and the routed ones from the final layouts (``6_final.odb``, the engine's after its closing ECO round), counted by ``scripts/cell_count.tcl``. The top's synthesized figure is sign-off's count. The tile drops its synthesis buffers at the floorplan and placement adds its own, so it places fewer cells than it synthesizes. The top's count grows from placement to the final layout by the clock trees, the hold buffers, the repair of the long spine wires and the three ECO rounds. With their taps, the placed levels hold 20,685 cells a tile and 31,940 in the top, 197,420 in the engine. In the routed rows the tile adds 1,000 taps, 13,068 fillers and 14,994 decaps to its logic, and the top 4,921 taps, 21,553 fillers and 67,117 decaps. The final engine therefore counts 199,351 logic instances against the estimate of 223,000, and 525,438 with the taps, fillers and decaps that fill its rows, beside its 16 SRAMs.
 
 Units
 -----

@@ -403,5 +403,32 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 0
      - 60,597 um2 (with tiles)
      - ``stimulus_fix_build.rst``
+   * - engine, build of f1057d2, first ECO round with 50 ps of setup margin on the hold repair (8c7b072)
+     - ECO, 1,689 hold buffers, 3,072 nets routed again
+     - -3.3 ps
+     - -3.3 ps
+     - -5.4 ps
+     - 0
+     - 0
+     - 60,581 um2 (with tiles)
+     - ``stimulus_fix_build.rst``
+   * - engine, build of f1057d2, second ECO round
+     - ECO, 174 hold buffers, 390 nets routed again
+     - +11.8 ps
+     - 0
+     - -1.0 ps
+     - 0
+     - 0
+     - 60,596 um2 (with tiles)
+     - ``stimulus_fix_build.rst``
+   * - engine, build of f1057d2, closing ECO round, final stage and sign-off with ``--record``
+     - sign-off, SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks
+     - +8.3 ps
+     - 0
+     - +6.7 ps
+     - 0
+     - 0
+     - 60,597 um2 (with tiles)
+     - ``stimulus_fix_build.rst``
 
-``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote (the engine's from the rebuild of 41ac517, before the stimulus fix).
+``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote, both from the build of f1057d2.

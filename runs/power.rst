@@ -18,16 +18,16 @@ level.
      - Verdict
      - Sources
    * - Tile
-     - whole run, ``signoff run signoff/sle_tile.toml``, report of 06:29 UTC
+     - ``signoff run signoff/sle_tile.toml -j 3 --record`` in ``make -j2
+       signoff`` on a clean checkout of commit f1057d2
      - SIGNOFF PASS
-     - RTL, testbench, design file and SDC equal to those of commit ebac4c8
-       (the report names no commit)
+     - the tile's final layout of that build
    * - Engine top
-     - ``signoff run signoff/sle_engine.toml --record`` on the final layout
-       of the clean-checkout build after its closing ECO round (flow of
-       commit 478d2d5)
+     - ``signoff run signoff/sle_engine.toml -j 12 --record`` in the same
+       ``make -j2 signoff``
      - SIGNOFF PASS
-     - the same RTL and testbench; the tiles counted with the tile's run
+     - the engine's final layout after its closing ECO round; the tiles
+       counted with the tile's run
 
 Power
 -----
@@ -62,7 +62,7 @@ them.
 
 The engine's run gives, from its report's figures::
 
-   power  PASS  total: 111.76 mW on the run test=workload, mode func, corner TT
+   power  PASS  total: 111.7 mW on the run test=workload, mode func, corner TT
    power  note: each sle_tile counts with the 3.827 mW of its own run
 
 .. list-table::
@@ -71,21 +71,21 @@ The engine's run gives, from its report's figures::
    * - Group
      - Engine ``sle_engine``
    * - Clock
-     - 4.278 mW
+     - 4.285 mW
    * - Sequential
-     - 3.348 mW
+     - 3.327 mW
    * - Combinational
-     - 2.781 mW
+     - 2.762 mW
    * - Macro: eight tiles at 3.827 mW
      - 30.62 mW
    * - Macro: sixteen SRAMs at 4.42 mW
      - 70.74 mW
    * - Total
-     - 111.76 mW
+     - 111.73 mW
    * - Leakage, within the above
      - 2.093 mW
 
-The top's own cells take 10.41 mW, a third of them in its clock trees.
+The top's own cells take 10.37 mW, a third of them in its clock trees.
 The macro figure (101.36 mW) is the sum of the two macro rows.
 
 At the engine each tile counts with these 3.827 mW, and each SRAM with
@@ -105,7 +105,7 @@ The tile is planned as the densest draw in the engine, fed by ``VDD_EV``
 alone. Over its core of 5,921 um2 it draws 0.65 uW/um2. One SRAM as
 counted draws 4.42 mW on 361 um2, or 12.2 uW/um2, and still 4.4 uW/um2 at
 the plan's 1.6 mW. The SRAMs, not the tiles, are the densest loads of the
-engine. The spine (350 x 91.8 um, 32,130 um2) carries the top's 10.41 mW
+engine. The spine (350 x 91.8 um, 32,130 um2) carries the top's 10.37 mW
 and the SRAMs' 70.74 mW on ``VDD``, 2.5 uW/um2 on average, four times the
 tile's density, so the tile is not the densest draw of the engine as
 counted here. At the plan's 1.6 mW an SRAM, the spine would still draw
@@ -268,7 +268,7 @@ tile and 1.9% at the engine top. Lines from the tile's run::
      - ``engine/sle_engine_ir_VDD_EV.png``
    * - Engine top
      - ``VSS``
-     - 1.31% (9.16 mV)
+     - 1.30% (9.13 mV)
      - 1.9%
      - SRAM ``u_pair0/u_sram_a``
      - ``engine/sle_engine_ir_VSS.png``

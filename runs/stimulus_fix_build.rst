@@ -231,14 +231,161 @@ clock arrival (161 s). The equivalence proofs ran on the RTL of 1bad434
 Clock arrival: every tile's mean within 10.9 ps of the spine's at SS
 (-10.9 to +6.1 ps) and 12.8 ps at FF (-0.1 to +12.8 ps).
 
-Not yet run
------------
+Build with the hold repair margin
+---------------------------------
 
-A build with commits 8c7b072 (hold repair setup margin), eae0fe5 and
-08bb593. The SDC change reruns the engine from synthesis. Started in the
-same clone at 49e694c, its placement and clock tree gave the same
-summaries as above (the scan enable's hold is met at the clock tree on
-estimated wires), and its route stage was running when the session
-ended. The engine's
-views, the comparison of its views with flat timing and its release run
-wait for a layout that signs off.
+The build with commits 8c7b072 (hold repair setup margin), eae0fe5
+(crossing entry) and 08bb593 (``scan_en`` timed for hold) ran as
+``make -j2 signoff`` in the same clone at f1057d2, whose changes after
+08bb593 are records only. The SDC change reran the engine from synthesis.
+Placement, clock tree and route stage gave the same summaries as above
+(route 3,617 s).
+
+The first round found 945 hold endpoints at FF (940 in the build of
+1bad434, whose flow did not time ``scan_en`` for hold), and with 50 ps of setup margin its hold repair
+inserted 1,689 buffers. The ``stim_valid`` paths kept their setup, and the
+round's worst path at SS runs from ``resp_ready`` into the response FIFO's
+fill flags, 3.3 ps short::
+
+   450.00  969.87 ^ input external delay
+    52.77 1022.64 ^ resp_ready (in)
+   ...
+    24.54 1406.97 v _13375_/Y (BUFx2_ASAP7_75t_L)
+    -3.27   slack (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Time
+     - Setup SS
+     - Hold FF
+     - Hold buffers
+     - Nets routed again
+     - Build of 1bad434: setup SS, hold FF
+   * - first
+     - 2,787 s
+     - -3.3 ps
+     - -5.4 ps
+     - 1,689
+     - 3,072
+     - -104.5 ps, -6.0 ps
+   * - second
+     - 3,032 s
+     - +11.8 ps
+     - -1.0 ps
+     - 174
+     - 390
+     - +9.9 ps, +1.7 ps
+   * - closing
+     - 2,994 s
+     - +8.3 ps
+     - +9.4 ps
+     - 14
+     - 29
+     - +7.6 ps, +9.0 ps
+
+Every round routed the whole die again in one attempt, with no violation
+left. The closing round moved no port register and met ``RSZ-0074`` on net
+``_03713_`` again, which it left as it was. The final stage took 65 s::
+
+   == final wns_SS_ps=8.3 hold_SS_ps=13.7 wns_FF_ps=256.3 hold_FF_ps=9.4 tns_ps=0.0 cells=126950 area_um2=60596.7 util_pct=69.5
+
+``signoff run signoff/sle_engine.toml -j 12 --record`` in the same
+``make -j2 signoff`` passed every check in 1,238 s, after the tile's run had
+passed (27 checks, the same figures as before)::
+
+   PASS  crossings    15 of 15 items passed, 116 s
+   PASS  slack        54 of 54 items passed, 143 s
+   PASS  drc          3 of 3 items passed, 1238 s
+   SIGNOFF PASS sle_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This build
+     - Build of 1bad434
+   * - Setup, SS
+     - +8.3 ps, ``u_sequencer.isolate`` to ``u_crossbar.g_dest[5].cross_q[11]``
+     - +8.1 ps
+   * - Hold, FF
+     - +6.7 ps, ``trace_in[77]`` to ``u_trace_west.data_out[77]``
+     - -2.6 ps (shift, ``scan_en``)
+   * - Port skew of ``eclk``, SS
+     - 39.0 ps
+     - not recorded
+   * - Static IR, ``VDD``, ``VDD_EV``, ``VSS``
+     - 1.66%, 0.37%, 1.30%
+     - not recorded
+   * - Power, TT
+     - 111.73 mW
+     - 111.74 mW
+   * - Synthesized top cells
+     - 24,021
+     - 24,021
+
+The ``stim_valid`` paths into the skid buffer, read in an OpenROAD
+session on the final layout with the flow SDC and sign-off's parasitics,
+have +21.4 ps of setup at SS (``u_stim_skid.head_data[23]``) and +45.2 ps
+of hold at FF, so the stimulus fix did not lengthen them.
+
+The shift-mode hold of ``scan_en`` is met (the worst shift hold is the
+``trace_in`` path above, the same in every mode). Branch coverage is
+98.24% (97.89% on 1bad434), because the bench tasks of commit e7f59d2 reach
+more branches, and the mutant run caught 29 of 30 and 20 of 20 as before.
+``runs/signoff.csv`` holds this run's figures.
+
+The release runs on the same layouts, ``signoff run ... --release`` with
+their own ``--out`` folders, compared the record and passed::
+
+   SIGNOFF PASS sle_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sle_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Own checks and views
+--------------------
+
+``make -j2 signoff`` then ran every own check (``scripts/own_checks.sh``),
+and all eight passed: four-state runs (795 s, the RTL sweep 360 of 360 and
+the netlist's ``erst_n`` sweep 135 of 135), the mutant equivalence proofs
+(551 s), scan shift (540 s, the engine's 22 chains in 1,242 shift cycles,
+``rail_req`` never low, no SRAM enable), flat timing (688 s), clock arrival
+(185 s), threshold mix (top 33,334 logic cells, 34.7% LVT, SLVT 0%),
+floorplan targets (29 passed) and the UPF check (344 clamps isolate 344
+tile outputs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing, worst slack
+     - func
+     - evoff
+     - shift
+   * - setup SS
+     - +174.4 ps
+     - +241.9 ps
+     - +3,081.5 ps
+   * - hold SS
+     - +88.1 ps
+     - +88.1 ps
+     - +88.1 ps
+   * - hold FF
+     - +22.3 ps
+     - +22.3 ps
+     - +22.3 ps
+
+Clock arrival: every tile's mean within 11.9 ps of the spine's at SS
+(-11.9 to -2.4 ps) and 7.8 ps at FF (+0.1 to +7.8 ps).
+
+``make views`` wrote every hand-off view of both levels from these layouts,
+and ``ABSTRACT_VIEWS=build/engine/views tests/engine_abstract/run.sh``
+compared the engine's views with flat timing and passed. Of its 120
+judged comparisons, the largest difference is ``scan_in`` setup in shift
+mode at SS::
+
+   abstract: shift SS: scan_in   setup     3081.5   3083.2       +1.7  ok
+   abstract: PASS
+
+The 12 comparisons of groups that only ``set_max_delay`` bounds
+(``rail_ack``, ``rail_req``, the raw resets) are printed and not judged,
+as ``engine/views_against_flat.rst`` describes. This layout is release 1.0.
