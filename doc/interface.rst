@@ -595,4 +595,4 @@ Where requests meet
 RTL freeze
 ----------
 
-The RTL under ``rtl/`` was frozen at commit 86d1aad. The first whole sign-off run of the routed engine, on that RTL, found no register-to-register setup or hold miss in any mode or corner on extracted wires. Its one timing miss that only the RTL could change was the raw ``frst_n`` to ``ahb_hreadyout`` and ``ahb_hresp`` path (-257.7 ps at SS, and -259.4 ps in the fourth whole run at commit 86c1a81). The reset scheme under Resets replaces that path, for findings DR-25, DR-28, DR-29 and DR-30 of the design review. It is the one change to the frozen RTL (commit ebac4c8). A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its commit message, and coverage at the top runs in CI from the freeze on.
+The RTL under ``rtl/`` is frozen. A change to it needs a reason from a report, a review finding or a failing test, named in its commit message, and coverage at the top runs in CI on every change. The README lists the changes made since the freeze.

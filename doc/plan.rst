@@ -25,15 +25,15 @@ Levels
      - ``sle_engine``
      - 1
      - about 15,000 instances and 16 SRAMs
-     - 23,959 cells and 16 SRAMs
+     - 24,021 cells and 16 SRAMs
      - 30,000 cells
 
-The tile is hardened once and placed eight times. Its size is set by the package constant ``NODES``, which the top never overrides. The accepted range is 96 to 160. The first synthesis gave 17,674 cells at 128 entries, so ``NODES`` is 160, the value in the range that comes nearest 26,000 instances a tile. At 160 entries the tile synthesizes to 22,497 cells, 13% under its estimate, and no logic is added to make up the difference. The top synthesizes to 23,959 cells, 60% over its estimate and under the specification's limit of 30,000. Both synthesized figures are sign-off's ``synth_cells`` count of the netlists in ``build/tile/1_2_yosys.v`` and ``build/engine/1_synth.v``.
+The tile is hardened once and placed eight times. Its size is set by the package constant ``NODES``, which the top never overrides. The accepted range is 96 to 160. The first synthesis gave 17,674 cells at 128 entries, so ``NODES`` is 160, the value in the range that comes nearest 26,000 instances a tile. At 160 entries the tile synthesizes to 22,497 cells, 13% under its estimate, and no logic is added to make up the difference. The top synthesizes to 24,021 cells, 60% over its estimate and under the specification's limit of 30,000. Both synthesized figures are sign-off's ``synth_cells`` count of the netlists in ``build/tile/1_2_yosys.v`` and ``build/engine/1_synth.v``, in the clean-checkout build of commit f1057d2 that the size table below also counts.
 
 Size as built
 -------------
 
-The top's excess over its estimate lies in the registers that the pipeline puts beside the SRAMs and in the crossbar, not in control logic. The table counts the top by module, in a synthesis of the same elaborated RTL that keeps the hierarchy (Yosys, with the flow's libraries, don't-use list and clock period). It maps 21,766 cells, against the 21,741 logic cells of the flat netlist, which also holds 2,218 buffers and tie cells.
+The top's excess over its estimate lies in the registers that the pipeline puts beside the SRAMs and in the crossbar, not in control logic. The table counts the top by module in a synthesis of the same RTL that keeps every module the top instantiates, with the flow's libraries, don't-use list and clock period (``make engine-module-sizes`` on the build of commit f1057d2, output in ``runs/engine/module_sizes.rst``). Cells are standard cells, buffers and tie cells included. The table maps 24,781 cells, 760 more than the 24,021 of the flow's flat netlist, because the flat synthesis optimizes across the module edges; without buffers and tie cells the two count 22,485 and 21,845. Both hold 5,126 flip-flops and 143 clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -45,27 +45,27 @@ The top's excess over its estimate lies in the registers that the pipeline puts 
      - Clock gates
    * - SRAM pair, with its address, record, write-data and read-modify-write registers
      - ``u_pair0`` to ``u_pair7``
-     - 8,024
+     - 10,048
      - 1,776
      - 24
    * - Crossbar and spine registers
      - ``u_crossbar``
-     - 3,903
+     - 4,546
      - 845
      - 18
    * - Sequencer and step registers
      - ``u_sequencer``
-     - 3,789
-     - 668
+     - 3,459
+     - 669
      - 77
    * - AHB-Lite bridge, command queue and read return
      - ``u_bridge``
-     - 1,663
+     - 1,712
      - 573
      - 19
    * - Response queue
      - ``u_resp_fifo``
-     - 1,621
+     - 2,042
      - 329
      - 1
    * - Trace stages
@@ -75,12 +75,12 @@ The top's excess over its estimate lies in the registers that the pipeline puts 
      - 0
    * - Host port to the graph store
      - ``u_host_port``
-     - 844
+     - 909
      - 269
      - 3
    * - Stimulus skid buffer
      - ``u_stim_skid``
-     - 422
+     - 559
      - 89
      - 1
    * - Isolation clamps
@@ -90,13 +90,13 @@ The top's excess over its estimate lies in the registers that the pipeline puts 
      - 0
    * - Top-level glue
      - ``sle_engine``
-     - 4
+     - 10
      - 0
      - 0
    * - Total
      -
-     - 21,766
-     - 5,125
+     - 24,781
+     - 5,126
      - 143
 
 Each SRAM pair holds 222 flip-flops: the 128-bit record register, the 64-bit write data, the address and enables, and the pass markers and tile inputs that travel with the records. The crossbar holds a 40-bit crossbar register and a 40-bit spine register for each of the eight tiles, and one register each for the stimulus and the response beat. The two trace stages are 288 flip-flops each, and the response queue is 8 entries of 40 bits. These registers alone are 3,526 flip-flops, and every one is a scan flop after the floorplan.

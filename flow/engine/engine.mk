@@ -66,7 +66,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	ENGINE_RTL_FILES="$(abspath $(ENGINE_RTL_FILES))" \
 	DONT_USE_CELLS="$(ENGINE_SYNTH_DONT_USE)" NUM_CORES=$(THREADS)
 
-.PHONY: engine engine-synth engine-floorplan engine-place engine-insertion engine-cts engine-route engine-eco engine-eco2 engine-eco3 engine-final engine-views engine-early engine-sources engine-image
+.PHONY: engine engine-synth engine-floorplan engine-place engine-insertion engine-cts engine-route engine-eco engine-eco2 engine-eco3 engine-final engine-views engine-early engine-sources engine-image engine-module-sizes
 
 engine: engine-final
 
@@ -184,6 +184,18 @@ engine-image: engine-final
 
 # Rewrite the IR source points and the bump table of the integration notes
 # from the floorplan's bump table and M9 straps
+# Size of the top by module: a synthesis of the same RTL that keeps every module
+# the top instantiates, counted against the layout flow's flat netlist. Its
+# netlist is for counting only and feeds no other stage.
+ENGINE_MODULE_BUILD = $(ENGINE_BUILD)/module_sizes
+engine-module-sizes: engine-synth
+	rm -rf $(ENGINE_MODULE_BUILD)
+	$(subst $(abspath $(ENGINE_BUILD)),$(abspath $(ENGINE_MODULE_BUILD)),$(ENGINE_ORFS)) \
+		SYNTH_CANONICALIZE_TCL=$(abspath flow/engine/module_keep.tcl) \
+		$(abspath $(ENGINE_MODULE_BUILD))/orfs/results/1_2_yosys.v
+	python3 scripts/module_sizes.py $(ENGINE_MODULE_BUILD)/reports/orfs/synth_stat.txt \
+		$(ENGINE_BUILD)/reports/orfs/synth_stat.txt
+
 engine-sources: engine-floorplan
 	ENGINE_ODB=$(ENGINE_BUILD)/2_floorplan.odb ENGINE_BUMPS=$(ENGINE_BUILD)/2_bumps.csv \
 		$(ENGINE_OPENROAD) flow/engine/write_sources.tcl

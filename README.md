@@ -79,6 +79,7 @@ You need the machine image's tools: the `signoff` command (the project's sign-of
 | `make engine` | the engine top from RTL to GDS |
 | `make signoff` | every level from a clean build, then `signoff run --record` on each (figures to `runs/signoff.csv`) and the project's own checks |
 | `make own-checks` | four-state runs, scan shift, flat timing, threshold mix, floorplan targets |
+| `make engine-module-sizes` | the engine top counted by module, in a synthesis that keeps its modules whole, against the flow's flat netlist (the size table of the engine plan) |
 
 Each flow stage reruns only when the content of its inputs, its settings or its command line changed. The runs repeat exactly at a fixed thread count, so keep `THREADS` at 8 (the tile, synthesis and CI) and `ENGINE_THREADS` at 12 (the engine's layout stages).
 
@@ -92,5 +93,5 @@ Each flow stage reruns only when the content of its inputs, its settings or its 
 | `flow/` | synthesis settings, constraints by mode, UPF and the Tcl stages of each level |
 | `signoff/` | sign-off configurations, the specification's locked limits, open items |
 | `designs/` | design descriptions of both levels |
-| `tests/`, `scripts/` | the project's own checks |
+| `tests/`, `scripts/` | the project's own checks, and scripts that write tables for the documents |
 | `runs/` | run tables and run records |
