@@ -60,7 +60,7 @@ Supplies
 
 The engine has three supply nets: ``VDD`` (0.7 V, always on), ``VDD_EV`` (0.7 V, switched by the board regulator) and ``VSS``. ``VDD`` feeds the spine, the SRAMs and the isolation clamps, and ``VDD_EV`` the eight tiles. All three are fed from bumps on one lattice of 50 um pitch in x and y, and each site carries one net. Supply and ``VSS`` sites alternate in both directions, because a site is a supply site where its column and row indices add to an even number. Supply sites over the tiles carry ``VDD_EV`` and those over the spine ``VDD``. You must connect a 16 um pad, centred on the site, at every site below. The engine has M9 of the site's own net, and no other, under each pad, and its LEF gives the same sites as its supply pins.
 
-The table below is written by ``make engine-sources`` from the bump table of the floorplan built from commit 8bd2730. The lattice is set in ``flow/engine/floorplan.tcl``, which has not changed since commit ebac4c8.
+The table below is written by ``make engine-sources`` from the floorplan's bump table, and is that of the release build (the clean-checkout build of commit f1057d2). The lattice is set in ``flow/engine/floorplan.tcl``.
 
 .. bump table start
 
@@ -123,7 +123,7 @@ The first site (column 0, row 0) is centred at x = 25.0 um, y = 39.5 um from the
 
 .. bump table end
 
-The static drop limit of 3% a rail is spent inside the engine (0.625% in the tile and 2.375% in the top), measured from ideal sources on the M9 straps under each pad. Any drop ahead of the pads, in the package and the chip's bumps, is therefore outside the engine's budget, and you must hold every pad at 0.7 V. The engine's power and drop on this outline come from its next whole sign-off run and are not yet recorded. The tile alone takes 3.827 mW at TT on the peak workload (the tile's whole sign-off run on the sources of commit ebac4c8), so the eight tiles draw about 30.6 mW from ``VDD_EV``.
+The static drop limit of 3% a rail is spent inside the engine (0.625% in the tile and 2.375% in the top), measured from ideal sources on the M9 straps under each pad. Any drop ahead of the pads, in the package and the chip's bumps, is therefore outside the engine's budget, and you must hold every pad at 0.7 V. In the clean-checkout build of commit f1057d2, sign-off counts 111.73 mW for the engine at TT on the peak workload. The eight tiles draw 30.6 mW of it from ``VDD_EV``, 3.827 mW each, and ``VDD`` carries the top's own 10.4 mW and the sixteen SRAMs' 70.7 mW, at the 4.42 mW that the kit's SRAM view and the limits give each. The static drop on that power is 0.25% inside the tile, and 1.66% on ``VDD``, 0.37% on ``VDD_EV`` and 1.30% on ``VSS`` inside the top. The figures on ``VDD`` and ``VSS`` are estimates, pessimistic by the SRAMs' share, because the plan takes an SRAM at 1.6 mW.
 
 The outline is a whole number of pitches, so engines keep the lattice when they abut east to west, or when they are set apart by whole pitches. Because the engine has an odd number of columns and rows, the sites on either side of a seam between two engines of the same orientation are of the same kind (two supply sites, or two ``VSS`` sites, 50 um apart). The pitch holds across the seam, but the alternation does not.
 
@@ -248,7 +248,7 @@ Every signal pin sits on the die edge, 0.4 um deep, on a routing track of its la
 
 The table gives each port's centre along its edge (x on the north and south edges, y on the west and east edges), from the engine's lower left corner.
 
-The table is written by ``scripts/pin_table.tcl`` from ``2_floorplan.odb`` of the floorplan built from commit 8bd2730. ``flow/engine/pins.tcl`` and ``flow/engine/floorplan.tcl`` have not changed since commit ebac4c8, and the grid clearance added to ``pdn.tcl`` since then cuts supply straps only, so no signal pin has moved.
+The table is written by ``scripts/pin_table.tcl`` from ``2_floorplan.odb``, and is that of the release build (the clean-checkout build of commit f1057d2).
 
 .. pin table start
 

@@ -322,33 +322,33 @@ The ``eclk`` trunk enters at the centre of the south edge, climbs the centre cha
 3. The tile branch is three buffer stages from the port: a root for each half of the die where the trunk enters the spine, a BUFx24 in the middle of the spine midway between the half's two columns of tiles, as far from each of its four tile pins, and a BUFx12 3 um from each tile clock pin, so that every copy gets the edge alike.
 4. BUFx12 stages ahead of the register tree's root delay it until the tile pins lead their target by the aimed lead (``ENGINE_TILE_LEAD``, 10 ps at SS). The two branch roots then take, of six buffer sizes, the one that brings the lead nearest the aimed one.
 
-The target is the mean spine register arrival less the tile's insertion delay measured flat (``flow/engine/tile_insertion.tcl``: the tile's final netlist and parasitics, 209.3 ps at SS and 126.5 ps at FF). The Liberty view's insertion delay (224.2 ps at SS) carries the 5% late derate and the engine's clock edge, and aimed with it the copies came about 18 ps early. The lead is set early because routing moves the copies further ahead, and the ECO rounds can only delay them: each round balances the branch on its extracted wires by swapping its LVT buffers to the RVT cells of the same footprint (``flow/engine/branch_balance.tcl``), and keeps, for each half, the choice of root, half buffer and leaves whose worst copy is nearest the spine's mean at SS and FF. No wire changes. Each round also moves every ``eclk`` port register that takes the edge more than 40 ps after the port registers' mean one level up the tree, because sign-off holds each within 50 ps of that mean. Linked flat, tile registers run later against the spine at FF than at SS. Routing takes the tile branch first, on M5 and M6 only, with three times the usual spacing and every other net hidden, so that both halves get the same layers. The clock tree of the current build has four delay stages and BUFx12f roots. The table gives its arrivals at SS, first as the clock tree stage estimates them from placement (``4_cts.odb``), then on the routed wires with their extracted parasitics (``5_route.odb`` with ``5_route.spef``), both of commit 8bd2730.
+The target is the mean spine register arrival less the tile's insertion delay measured flat (``flow/engine/tile_insertion.tcl``: the tile's final netlist and parasitics, 209.3 ps at SS and 126.5 ps at FF). The Liberty view's insertion delay (224.2 ps at SS) carries the 5% late derate and the engine's clock edge, and aimed with it the copies came about 18 ps early. The lead is set early because routing moves the copies further ahead, and the ECO rounds can only delay them: each round balances the branch on its extracted wires by swapping its LVT buffers to the RVT cells of the same footprint (``flow/engine/branch_balance.tcl``), and keeps, for each half, the choice of root, half buffer and leaves whose worst copy is nearest the spine's mean at SS and FF. No wire changes. Each round also moves every ``eclk`` port register that takes the edge more than 40 ps after the port registers' mean one level up the tree, because sign-off holds each within 50 ps of that mean. Linked flat, tile registers run later against the spine at FF than at SS. Routing takes the tile branch first, on M5 and M6 only, with three times the usual spacing and every other net hidden, so that both halves get the same layers. The clock tree of the release build (the clean-checkout build of commit f1057d2) has four delay stages ahead of the register tree and BUFx24 branch roots. The table gives its arrivals at SS with the late derate, as the clock tree stage estimates them from placement (``reports/cts_latency.rpt`` of that build).
 
 .. list-table::
    :header-rows: 1
 
    * - Sinks
      - Count
-     - Estimated, mean and range
-     - Routed, mean and range
+     - Mean
+     - Range
    * - ``eclk`` registers of the top
-     - 4,080
-     - 554.3 ps, 520.6 to 589.2 ps
-     - 518.7 ps, 482.0 to 584.5 ps
+     - 4,081
+     - 558.0 ps
+     - 516.3 to 602.6 ps
    * - SRAM clock pins
      - 16
-     - 540.3 ps, 531.1 to 549.4 ps
-     - 502.9 ps, 494.5 to 509.7 ps
+     - 555.7 ps
+     - 535.8 to 581.3 ps
    * - Tile clock pins
      - 8
-     - 317.3 ps, 316.1 to 318.5 ps
-     - 255.4 ps, 245.4 to 266.6 ps
+     - 327.8 ps
+     - 326.4 to 329.2 ps
    * - ``fclk`` registers
      - 1,045
-     - 320.6 ps, 305.5 to 330.2 ps
-     - 282.8 ps, 264.2 to 305.5 ps
+     - 317.7 ps
+     - 301.2 to 342.8 ps
 
-With the tile's own insertion delay of 224.2 ps at SS (from its Liberty view), the estimate puts the tile registers 12.8 ps ahead of the mean spine register. On the routed wires the tile pins of the west half (``u_tile0``, ``u_tile1``, ``u_tile4``, ``u_tile5``) take the edge at 245.4 to 248.1 ps and those of the east half at 261.6 to 266.6 ps, and the tile registers lead the mean spine register by 39.1 ps on average, against the 15 ps that the clock tree stage aims for. The east half's later edge and the larger lead are figures of the route before its ECO rounds, and the flat timing and clock arrival checks on the final layout decide whether they stand. ``fclk`` serves the bridge's slave side and the two trace stages, and its tree is built by the same stage without further steps.
+With the tile's flat insertion delay derated to 219.8 ps, the estimate puts the tile registers 10.4 ps ahead of the mean spine register, against the aimed 10 ps. On the routed wires before any ECO round, read by the first ECO round on the route stage's extraction without derates, the tile registers ran ahead of the mean spine register by 38.4 to 40.6 ps at SS in the west half (``u_tile0``, ``u_tile1``, ``u_tile4``, ``u_tile5``) and by 20.6 to 28.4 ps in the east half, and at FF from 10.9 ps ahead to 5.6 ps behind. That round's threshold swaps in the branch brought every copy within 5.5 ps of the spine at SS and 12.8 ps at FF. On the final layout the clock arrival check puts every tile's mean within 11.9 ps of the spine's at SS (-11.9 to -2.4 ps) and within 7.8 ps at FF (+0.1 to +7.8 ps). ``fclk`` serves the bridge's slave side and the two trace stages, and its tree is built by the same stage without further steps.
 
 Every crossing between ``eclk`` and ``fclk`` has a bound of ``set_max_delay -ignore_clock_latency`` (1.0 ns, and 0.8 ns on Gray pointer bits launched by ``eclk``) with ``set_false_path -hold``. No clock groups are used. Commands cross in an asynchronous queue with Gray pointers, read data returns through a handshake with held data, and ``rail_ack`` and the resets are synchronized by two flip-flops. The slave's view of the power state crosses as two single-bit levels, on and parked, each through its own synchronizer, because no 2-bit code of ``POWER`` changes one bit in every transition.
 
@@ -422,7 +422,7 @@ Power
 
 Both rails are 0.7 V and share ``VSS``. There are no level shifters. Each tile output is clamped low by a kit AND gate on ``VDD`` beside the tile's pins. The clamp enable is the sequencer's isolation register ORed with the raw ``erst_n`` pin, and ``test_mode`` turns it off. Each tile has its own ``VDD_EV`` and ``VSS`` grid up to M6, with pins on M6. The top adds M7 straps, and M8 and M9 from the bumps.
 
-Every bump stands on one lattice of 50 um pitch in x and y, so no two bumps are closer than 50 um, and each site carries one rail. A site is a supply site where its column and row indices add to an even number and a ``VSS`` site elsewhere, so supply and ``VSS`` alternate in both directions. A supply site is ``VDD_EV`` where its 16 um pad lies over a tile row and ``VDD`` where it lies over the spine. The floorplan fits as many sites as the die holds (7 columns and 5 rows) and derives the lattice origin from the die and the placed tiles. Every row of pads must lie over a tile row or over the spine alone, the spine must hold two rows, and every tile must have a ``VDD_EV`` pad wholly over it. Of the origins that meet these rules, in 0.1 um steps, it takes the middle of the window that centres the lattice best on the die. The first site is then at x = 25.0 um and y = 39.5 um, and the 35 sites are 7 ``VDD``, 11 ``VDD_EV`` and 17 ``VSS``. (A second window, with the first row at 8.0 to 12.6 um, meets the rules too, with two rows over the south tiles and one over the north tiles. Its lattice sits 0.2 um further off centre.) One row of pads lies over the south tiles, two over the spine and two over the north tiles. Every tile has a ``VDD_EV`` pad wholly over it, and ``u_tile0`` and ``u_tile3`` have two. The bump table of the current floorplan (``2_floorplan.odb`` of commit 8bd2730) has exactly these sites.
+Every bump stands on one lattice of 50 um pitch in x and y, so no two bumps are closer than 50 um, and each site carries one rail. A site is a supply site where its column and row indices add to an even number and a ``VSS`` site elsewhere, so supply and ``VSS`` alternate in both directions. A supply site is ``VDD_EV`` where its 16 um pad lies over a tile row and ``VDD`` where it lies over the spine. The floorplan fits as many sites as the die holds (7 columns and 5 rows) and derives the lattice origin from the die and the placed tiles. Every row of pads must lie over a tile row or over the spine alone, the spine must hold two rows, and every tile must have a ``VDD_EV`` pad wholly over it. Of the origins that meet these rules, in 0.1 um steps, it takes the middle of the window that centres the lattice best on the die. The first site is then at x = 25.0 um and y = 39.5 um, and the 35 sites are 7 ``VDD``, 11 ``VDD_EV`` and 17 ``VSS``. (A second window, with the first row at 8.0 to 12.6 um, meets the rules too, with two rows over the south tiles and one over the north tiles. Its lattice sits 0.2 um further off centre.) One row of pads lies over the south tiles, two over the spine and two over the north tiles. Every tile has a ``VDD_EV`` pad wholly over it, and ``u_tile0`` and ``u_tile3`` have two. The bump table of the release build's floorplan (``2_floorplan.odb`` of the clean-checkout build of commit f1057d2) has exactly these sites.
 
 The floorplan writes the sites to a bump table (``2_bumps.csv`` in the build folder, one line a site: site, net, column, row and pad centre in um). The M8 and M9 straps, the IR source points, the supply pins of the abstract and the table of sites in the integration notes (Supplies) are all written from it, and the floorplan check holds it to these rules.
 

@@ -40,7 +40,7 @@ The figures marked as estimates rest on the kit's SRAM, `fakeram7_128x64`, which
 
 ## Release
 
-Release 1.0 is the design of commit f1057d2, built from a clean checkout with an empty `build/` link by `make -j2 signoff` ([record](runs/stimulus_fix_build.rst)). The commits after it change records and documents only.
+Release 1.0 is the design of commit f1057d2, built from a clean checkout with an empty `build/` link by `make -j2 signoff` ([record](runs/stimulus_fix_build.rst)). The commits after it change records and documents, and add `make engine-module-sizes`, which counts the top by module for the plan and feeds no layout stage: run in the release checkout, it found every stage that it depends on up to date, the tile's stages and views and the engine's synthesis ([output](runs/engine/module_sizes.rst)).
 
 | Level | Sign-off run (`--record`) | Release run (`--release`) |
 |---|---|---|
