@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements, before design work and again after the tile pipeline, the snapshot and the stop were settled. The reviewers had no part in the plan and worked concrete cases through it. Every finding below has its failing case, its severity, the fix now in the plan or the interface document, and the test or run that shows it. Rows R-1 to R-11 come from the second review, rows S-1 to S-6 from a third reading of the plan against the requirements, rows F-1 to F-4 from a review of the floorplan change that followed the engine's first global routes (90 um spine, pins in the channels), row F-5 from the first detailed route. Rows DR-25 to DR-27 were found by reading the first full pass's sign-off reports against the plan, and rows DR-28 to DR-31 by a review of the two later changes to the plan (the reset of the AHB outputs and the one bump lattice), worked from the requirements and the corrected plan alone.
+The plan was reviewed against the requirements, before design work and again after the tile pipeline, the snapshot and the stop were settled. Each review worked concrete cases through the plan. Every finding below has its failing case, its severity, the fix now in the plan or the interface document, and the test or run that shows it. Rows R-1 to R-11 come from the second review, rows S-1 to S-6 from a third reading of the plan against the requirements, rows F-1 to F-4 from a review of the floorplan change that followed the engine's first global routes (90 um spine, pins in the channels), row F-5 from the first detailed route. Rows DR-25 to DR-27 were found by reading the first full pass's sign-off reports against the plan, and rows DR-28 to DR-31 by a review of the two later changes to the plan (the reset of the AHB outputs and the one bump lattice), worked from the requirements and the corrected plan alone.
 
 .. list-table::
    :header-rows: 1
