@@ -177,6 +177,37 @@ The first version of the proof needed a fourth assumption, that no ABORT is take
 
 Commit 1bdecfc keeps the marker back in a cycle that takes an ABORT, and the bench passes (``signoff run signoff/sle_engine.toml --only lock,design,bench``: 16 of 16 items). The assumption was then removed, and the proof above holds without it.
 
+Second entry of the stimulus skid buffer
+----------------------------------------
+
+The stimulus skid buffer has two entries, but no bench run fills the second, so its tail write (``rtl/sle_stim_skid.sv`` line 102) is the one uncovered branch in that file. ``tests/mutant_equivalence/stimulus_skid_depth.sv`` proves that the engine never fills it. The proof connects the sequencer and the skid buffer as ``sle_engine`` does, takes the crossbar and response queue from ``response_path.svh``, and leaves ``stim_valid`` free in every step. It asserts that ``filled_q[1]`` is never set and that the tail write condition is never met outside a reset or flush.
+
+START loads the skid buffer's beat count with ``STIM_BEATS``, and the sequencer counts its pops against the same register. Until an ABORT, every beat of the step is therefore still allowed by the skid buffer, held in its head or counted as popped, and a held head always has a beat owed, so the sequencer pops it in that cycle and a new beat goes to the head. An ABORT sets the count to 0, so only a beat in the ABORT's own cycle can still be taken, and the step leaves the stimulus phase only with the head empty. The helper invariants state this: ``stim_ready`` is high only with a count above 0, outside the stimulus phase the count is 0 and the head empty, in the stimulus phase the count, the popped beats and the head add up to ``STIM_BEATS`` before an ABORT and to no more than that after one, and a pending ABORT occurs only in the stimulus phase. The step state helpers are those of ``response_credit``. These assumptions are made:
+
+* the reset follows the port enable by one cycle and is low for the first 3 cycles, as in ``response_credit``;
+* ``scan_en`` is low;
+* no write to ``STIM_BEATS`` reaches the sequencer while a step runs, because the slave answers ERROR to a step register access while busy.
+
+The proof needs no rule on CTRL values, and register writes are not held to their legal ranges. The cover shows an ABORT reaching the sequencer in a cycle in which the port transfers a beat and the held head is popped, with the tiles on. It is taken from a register, because a combinational cover could be met in the high half of ``eclk``, whose inputs no edge samples. This proof takes ``stim_valid`` where the other engine proofs take ``stim_head_valid``, so ``sequencer_clock_source.v`` now connects the inputs that each proof names (``.*``) and ``run.sh`` reads it with ``-sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``run.sh``, ``stimulus_skid_depth`` prove and bmc
+     - pass, and no counterexample to step 140, 2 s and 4 s
+   * - ``run.sh``, ``stimulus_skid_depth`` reach
+     - an ABORT meets a transferred beat and a pop of the held head, step 55, 4 s
+   * - ``run.sh --bad stimulus_skid_depth_beats_write``
+     - fails: induction breaks the tail write claim, and bmc finds a counterexample at step 53
+   * - ``run.sh``, all seven proofs
+     - PASS in 9 min 36 s, beside the five older bad cases, which failed at steps 19, 19, 107, 7 and 85 as before
+
+The bad case ``tests/cases/mutant_equivalence_stimulus_skid_depth_beats_write.patch`` drops the rule on ``STIM_BEATS`` writes and the count helpers that rest on it. In its counterexample a step of 32 beats starts (its START write also carries PARK, which the proof allows), and ``STIM_BEATS`` is written with 0 in the cycle of the first transfer. The sequencer then has no beat owed and stops popping, while the skid buffer still allows 31, so the next beat meets the held head and is written into the tail. The rule therefore matters, and it rests on the slave's busy flag, which the proof does not contain.
+
+The proof does not read the beat data (``stim_data`` is tied to 0), so it says nothing about which beat reaches the crossbar. It shows that the tail write cannot occur in the engine, but the coverage run still counts it as an uncovered branch, and the branch stays in the RTL. The figures are from the RTL of commit 1bad434, which is the RTL of release 1.0.
+
 Engine reset through the isolation clamps
 -----------------------------------------
 

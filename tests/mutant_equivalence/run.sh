@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence proofs of the surviving tile and engine mutants
+# Proofs of the surviving tile and engine mutants and the stimulus skid depth
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -41,7 +41,7 @@ for level in tile engine; do
 done
 
 # Each proof runs on the original RTL; a deliberate bad case replaces them
-proofs=(group0_select reset_differs decay_input response_credit export_snapshot response_snapshot)
+proofs=(group0_select reset_differs decay_input response_credit export_snapshot response_snapshot stimulus_skid_depth)
 if [[ -n $bad ]]; then
   case_file=tests/cases/mutant_equivalence_$bad.patch
   if [[ ! -f $case_file ]]; then
@@ -72,9 +72,9 @@ for proof in "${proofs[@]}"; do
     source_file=$out/$bad.sv
   fi
 
-  # The engine proofs check the sequencer and its response path
+  # The engine proofs check the sequencer and its stimulus and response paths
   case $proof in
-    response_*) level=engine ;;
+    response_* | stimulus_*) level=engine ;;
     *) level=tile ;;
   esac
 
@@ -120,7 +120,7 @@ prove: read_slang -I $PWD/$here $sources --top proof_top
 cover: read_slang -I $PWD/$here $sources --top proof_top
 bmc: read_slang -I $PWD/$here $sources --top proof_top
 reach: read_slang -I $PWD/$here ${sources/%$source_file/$out/${proof}_reach.sv} --top proof_top
-read_verilog -formal $PWD/$here/$clock_top.v
+read_verilog -formal -sv $PWD/$here/$clock_top.v
 prep -top $clock_top
 EOF2
 

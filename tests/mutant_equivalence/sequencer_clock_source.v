@@ -8,6 +8,7 @@ module sequencer_clock_source (
   input rail_ack,
   input [7:0] tile_changed,
   input stim_head_valid,
+  input stim_valid,
   input resp_ready
 );
 
@@ -18,16 +19,7 @@ module sequencer_clock_source (
     eclk <= !eclk;
   end
 
-  proof_top u_proof (
-    .eclk(eclk),
-    .port_enable(port_enable),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .rail_ack(rail_ack),
-    .tile_changed(tile_changed),
-    .stim_head_valid(stim_head_valid),
-    .resp_ready(resp_ready)
-  );
+  // connect the free inputs that the proof names
+  proof_top u_proof (.*);
 
 endmodule

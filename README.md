@@ -40,7 +40,7 @@ The figures marked as estimates rest on the kit's SRAM, `fakeram7_128x64`, which
 
 ## Release
 
-Release 1.0 is the design of commit f1057d2, built from a clean checkout with an empty `build/` link by `make -j2 signoff` ([record](runs/stimulus_fix_build.rst)). The commits after it change records and documents, and add `make engine-module-sizes`, which counts the top by module for the plan and feeds no layout stage: run in the release checkout, it found every stage that it depends on up to date, the tile's stages and views and the engine's synthesis ([output](runs/engine/module_sizes.rst)).
+Release 1.0 is the design of commit f1057d2, built from a clean checkout with an empty `build/` link by `make -j2 signoff` ([record](runs/stimulus_fix_build.rst)). The commits after it change records, documents and tests, and add `make engine-module-sizes`, which counts the top by module for the plan and feeds no layout stage: run in the release checkout, it found every stage that it depends on up to date, the tile's stages and views and the engine's synthesis ([output](runs/engine/module_sizes.rst)).
 
 | Level | Sign-off run (`--record`) | Release run (`--release`) |
 |---|---|---|
@@ -61,7 +61,7 @@ Every own check passed on that build (`scripts/own_checks.sh`, run by `make sign
 - Engine mutant `sle_sequencer.sv:447 outstanding_dropped[0]` (line 438 before commit 1bad434) stuck at 1 is now proved equivalent at the response port (`tests/mutant_equivalence`, proof `response_credit`) under the slave's busy rule, but `signoff` still counts it as a survivor; two more proofs show that the tile snapshot holds still through a response (`export_snapshot`, `response_snapshot`). The proofs leave `resp_data` outside valid cycles uncompared, and they end at the tile export pins: a beat read after `erst_n` falls carries 0 from the closed clamps and can still be taken up to E3, so the mutant, which reads some beats later, could send 0 where the sequencer sends tile values. The interface specification now says that such beats can carry 0 and that a response cut short by an engine reset must be discarded, and no test reaches that case ([record](runs/verification.rst)).
 - The bench workload meets the peak workload's two conditions exactly but is the quietest such graph; a busier graph raised tile power by 22% in a trial ([record](runs/power.rst)). The SRAMs are counted at 4.42 mW each by the kit's view plus the limits' macro power, against the plan's 1.6 mW, so the top's IR figures on `VDD` and `VSS` are pessimistic by that share.
 - Abutting engines east to west joins their M8 supply straps, which shorts `VDD_EV` rails of engines on separate regulators; north-south abutment is not possible with the present pins (integration notes).
-- No bench run fills the stimulus skid buffer's second entry, because the sequencer pops every cycle of the stimulus phase, and the sweep `abort last beat` meets the ABORT with the last of two beats only ([record](runs/verification.rst)).
+- The stimulus skid buffer's second entry is never filled in the engine. Proof `stimulus_skid_depth` of `tests/mutant_equivalence` shows that the sequencer pops a held head in every cycle of the stimulus phase, under the slave's rule that `STIM_BEATS` is not written while a step runs (without that rule the entry fills, as the proof's bad case shows). Its tail write (`sle_stim_skid.sv:102`) therefore stays an uncovered branch in the coverage figures, and the sweep `abort last beat` meets the ABORT with the last of two beats only ([record](runs/verification.rst)). The proof was added after release 1.0, so the own checks of the release build ran the other six proofs.
 - The bench task `start_across_reset` reaches a START that the engine takes after an engine reset only with the command queue held full, in a window of 0 to 2 `fclk` cycles before `erst_n` falls; a change in the queue's drain rate would move the window and fail the task's check that each case occurs. The slow-clock reset task tries two clock ratios and no phase sweep ([record](runs/verification.rst)).
 - Hold inside the tile is +4.9 ps. PASS_WORDS starts at 10, not 8 (review R-1).
 
