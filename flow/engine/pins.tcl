@@ -140,9 +140,10 @@ lassign [lindex $channels 1] centre_x0 centre_x1
 lassign [lindex $channels 0] west_x0 west_x1
 
 # Put eclk on M7 in the middle of the centre channel, where its trunk climbs to
-# the spine, and keep the other M7 pins clear of it.
+# the spine, and keep the other M7 pins clear of it. The pin has the layer's
+# own width, 32 nm: rule M7.W.3 forbids a width of an even multiple of it.
 set eclk_x [free_track M7 [expr {($centre_x0 + $centre_x1) / 2.0}]]
-place_pin -pin_name eclk -layer M7 -location [list $eclk_x 0.2] -pin_size {0.064 0.4} -placed_status
+place_pin -pin_name eclk -layer M7 -location [list $eclk_x 0.2] -pin_size {0.032 0.4} -placed_status
 lappend strap_spans(M7) [list [expr {$eclk_x - 0.1}] [expr {$eclk_x + 0.1}]]
 
 # south edge, centre channel: clocks, resets, rail handshake and AHB-Lite
