@@ -1946,6 +1946,29 @@ module sle_engine_tb;
       end
     endtask
 
+    // Pipelined reads with fclk slower than nominal, eclk at its nominal rate. From an fclk
+    // period of about 2.3 ns up, the next read's data can come back while the read return's
+    // handshake for the read before is still returning to zero, so the return must hold that
+    // data until the handshake is idle; a read whose data were dropped would hold the bus.
+    // The records are those of the burst of writes before.
+    task automatic back_to_back_reads(real fclk_ns);
+      real nominal;
+
+      nominal = fclk_period;
+      set_clocks(eclk_period, fclk_ns);
+      ahb_ops.delete();
+      for (int i = 0; i < 24; i++) ahb_add(sle_model::record_address(i % 8, (i / 8) % 4, 100 + i % 3), 0, '0);
+      ahb_add(ADDR_PASS_LIMIT, 0, '0);
+      ahb_add(ADDR_STIM_BEATS, 0, '0);
+      ahb_add(ADDR_STATUS, 0, '0);
+      ahb_add(ADDR_PASS_WORDS, 0, '0);
+      ahb_run();
+      for (int i = 0; i < ahb_results.size(); i++) begin
+        if (!ahb_results[i].done) fail($sformatf("ahb: back-to-back read %0d with fclk at %.1f ns not answered", i, fclk_ns));
+      end
+      set_clocks(eclk_period, nominal);
+    endtask
+
     // ahb: transfer checks, register ranges, busy flag
     task automatic test_ahb();
       logic [31:0] status;
@@ -2104,6 +2127,10 @@ module sle_engine_tb;
       for (int i = 0; i < 96; i++) write_waits += ahb_results[i].waits;
       note($sformatf("ahb: %0d wait states in a burst of 96 graph writes", write_waits));
       if (write_waits != 0) fail($sformatf("%0d wait states in a burst of graph writes at the nominal clocks", write_waits));
+
+      note("ahb: back-to-back reads with fclk at 2.7 ns and at 5.0 ns");
+      back_to_back_reads(2.7);
+      back_to_back_reads(5.0);
 
       note("ahb: fill the command queue with eclk at a quarter of its rate");
       fill_queue(4.0);
