@@ -80,6 +80,9 @@ run_check engine_early engine_early
 # Show the tile views that the engine's early run read and what it judged
 sed -n '/^engine early: tile views that/,$p' build/ci/engine_early.log | sed 's/^/  /'
 
+# The whole-layout rule check, on its planted faults
+run_check layout_rules_case tests/layout_rules/run.sh --case
+
 # Floorplan and scan targets of the placed tile
 run_check floorplan_targets openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 

@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # Project checks beside sign-off
 #
-# own_checks.sh [CHECK...]   four_state mutant_equivalence scan_shift flat_timing clock_arrival vt_mix floorplan upf (default: all)
+# own_checks.sh [CHECK...]   four_state mutant_equivalence scan_shift flat_timing clock_arrival vt_mix floorplan upf layout_rules (default: all)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 logs=build/own/logs
 mkdir -p "$logs"
 
-all_checks=(four_state mutant_equivalence scan_shift flat_timing clock_arrival vt_mix floorplan upf)
+all_checks=(four_state mutant_equivalence scan_shift flat_timing clock_arrival vt_mix floorplan upf layout_rules)
 checks=("$@")
 if [[ ${#checks[@]} -eq 0 ]]; then
   checks=("${all_checks[@]}")
@@ -24,6 +24,7 @@ command_of() {
     vt_mix) echo "openroad -exit -no_init -threads 2 scripts/vt_mix.tcl" ;;
     floorplan) echo "env FLOORPLAN_REQUIRE_ENGINE=1 openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl" ;;
     upf) echo "tests/upf/run.sh" ;;
+    layout_rules) echo "tests/layout_rules/run.sh" ;;
     *) return 1 ;;
   esac
 }
@@ -42,7 +43,7 @@ for check in "${checks[@]}"; do
   # Run one check, showing its own progress lines
   echo "own-checks: $check: $command"
   start=$SECONDS
-  $command 2>&1 | tee "$logs/$check.log" | grep --line-buffered -E "^ *(four-state|mutant-equivalence|scan-shift|flat-timing|clock-arrival|vt-mix|floorplan|upf):"
+  $command 2>&1 | tee "$logs/$check.log" | grep --line-buffered -E "^ *(four-state|mutant-equivalence|scan-shift|flat-timing|clock-arrival|vt-mix|floorplan|upf|layout-rules):"
   status=${PIPESTATUS[0]}
   elapsed=$((SECONDS - start))
   if [[ $status -eq 0 ]]; then
