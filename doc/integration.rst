@@ -244,7 +244,7 @@ The AHB-Lite master must share ``frst_n``, present no transfer while it is low, 
 Pins
 ----
 
-Every signal pin sits on the die edge, 0.4 um deep, on a routing track of its layer and clear of the power straps. The north and south pins sit at the mouths of the channels between tiles, because the tiles block M1 to M6 and the router counts M7 over a tile as full, so a pin over a tile would have no path into the spine. AHB-Lite, the rail handshake, clocks and resets take the south mouth of the centre channel (x from 169.4 to 180.6 um), with ``eclk`` on M7 in its middle, and the scan ports the south mouth of the west channel (x from 79.1 to 90.3 um). The stimulus and response ports take the north mouth of the centre channel. Each of these pins takes whichever of M3, M5 and M7 has the next free track, so a bus's bits alternate between the three layers. ``trace_in`` is on the west edge and ``trace_out`` on the east edge at the same heights, centred on the spine, with even bits on M4 and odd bits on M6.
+Every signal pin sits on the die edge, 0.4 um deep, on a routing track of its layer and clear of the power straps, at its layer's minimum width (18 nm on M3, 24 nm on M4 and M5, 32 nm on M6 and M7), ``eclk`` too. The north and south pins sit at the mouths of the channels between tiles, because the tiles block M1 to M6 and the router counts M7 over a tile as full, so a pin over a tile would have no path into the spine. AHB-Lite, the rail handshake, clocks and resets take the south mouth of the centre channel (x from 169.4 to 180.6 um), with ``eclk`` on M7 in its middle, and the scan ports the south mouth of the west channel (x from 79.1 to 90.3 um). The stimulus and response ports take the north mouth of the centre channel. Each of these pins takes whichever of M3, M5 and M7 has the next free track, so a bus's bits alternate between the three layers. ``trace_in`` is on the west edge and ``trace_out`` on the east edge at the same heights, centred on the spine, with even bits on M4 and odd bits on M6.
 
 The table gives each port's centre along its edge (x on the north and south edges, y on the west and east edges), from the engine's lower left corner.
 

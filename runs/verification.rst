@@ -18,7 +18,7 @@ Testbench runs
    * - ``random``, seeds 1 and 2
      - random graphs and schedules against the model, response back-pressure, stimulus gaps, park and unpark
    * - ``ahb``
-     - every size, alignment, address and legal range, busy rules, back-to-back record writes, a full command queue, ``fclk`` 1% fast
+     - every size, alignment, address and legal range, busy rules, back-to-back record writes, a full command queue, ``fclk`` 1% fast, 28 pipelined reads with ``fclk`` at 2.7 ns and at 5.0 ns
    * - ``power``
      - every power state and transition, rail loss in each phase, a ring through every home slot, tile reset and stop restore, the exact ``STATUS`` after a rail fault while idle after a converged step and after 1, 6, 15 and 29 beats of a response taken at full rate
    * - ``resets``, seed 3
@@ -408,3 +408,31 @@ Both columns below are on the RTL of commit 1bad434, without and with the new ta
    * - ``signoff run signoff/sle_engine.toml --only coverage,mutants``
      - lines 99.03%, branches 97.89%, 29 of 30 and 20 of 20 mutants (the record above, not run again)
      - lines 99.03%, branches 98.24%, 29 of 30 and 20 of 20 mutants
+
+Read return during its handshake's return to zero
+--------------------------------------------------
+
+The read return (``rtl/sle_read_return.sv``) holds a response that arrives while its four-phase handshake for the read before is still busy (``request`` high, or the synchronized acknowledge not yet low), and raises the request once the handshake is idle. No bench run reached that case. With the mutation ``loaded <= (rsp_valid & loaded) & ~raise`` at line 37, where the original has ``rsp_valid | loaded``, the hold never fills and such a response is lost, and the RTL passed all twelve runs (``signoff run signoff/sle_engine.toml --only design,bench`` on a scratch clone with that line changed).
+
+A scratch copy of the RTL with a print in the read return (not landed) counted, for 12 pipelined register reads at each clock pair, the responses that arrived while the handshake was busy. At the nominal clocks the next read's data come back one ``eclk`` cycle after the handshake is idle, because the next read is pushed two ``fclk`` cycles after the read before is taken and both loops scale with ``fclk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``eclk``
+     - ``fclk`` 2.0, 2.3, 2.7, 3.0, 3.5, 4.0, 5.0 and 7.0 ns: responses of 12 that arrived while the handshake was busy
+   * - 1.0 ns
+     - 0, 2, 2, 0, 0, 0, 10, 10
+   * - 1.3 ns
+     - 0, 0, 2, 3, 2, 0, 0, 10
+   * - 2.0 ns
+     - 0, 0, 2, 0, 0, 0, 9, 0
+   * - 3.0 ns
+     - not run at 2.0, 2.3 and 2.7 ns; 0, 0, 0, 0, 4
+
+The interface specification lets both clocks run slower than nominal. Run ``ahb`` now ends its transfer checks with 28 pipelined reads (24 graph records written by the burst before, ``PASS_LIMIT``, ``STIM_BEATS``, ``STATUS`` and ``PASS_WORDS``) with ``eclk`` at 1.0 ns and ``fclk`` at 2.7 ns, and again at 5.0 ns; each must return its value, and a read held for more than 3,000 wait states fails the run. On the scratch clone with the mutation the run fails::
+
+   BENCH FAIL [ 18810.102 ns] transfer to 4010 held for more than 3000 wait states
+
+and on the landed RTL all twelve runs pass (bench 16 of 16 items).
+
