@@ -21,6 +21,10 @@ ENGINE_TILE_LEAD ?= 10
 # the typical corner, reads about 63 ps at SS on this tree)
 ENGINE_SLEW_MARGIN ?= 10
 ENGINE_CLOCK_SLEW ?= 55
+# Hold at FF, in ps on the flow's extraction, under which the swap stage swaps
+# a path's LVT data cells to RVT. Sign-off read the closing round's layout of
+# commit 643cfe2 2.7 ps worse than the flow (-4.4 ps against -1.7 ps).
+ENGINE_SWAP_HOLD_MARGIN ?= 5
 
 # routing
 ENGINE_ROUTE_MAX_WNS ?= -30
@@ -55,7 +59,7 @@ export ENGINE_TILE_LIB_SS = $(abspath $(ENGINE_TILE_VIEWS))/sle_tile_SS.lib
 export ENGINE_TILE_LIB_FF = $(abspath $(ENGINE_TILE_VIEWS))/sle_tile_FF.lib
 export ENGINE_TILE_GDS = $(abspath $(dir $(ENGINE_TILE_VIEWS)))/6_final.gds
 export ENGINE_PLACE_DENSITY ENGINE_SETUP_MARGIN ENGINE_HOLD_MARGIN ENGINE_HOLD_SETUP_MARGIN ENGINE_TILE_LEAD ENGINE_ROUTE_MAX_WNS ENGINE_ROUTE_ITERATIONS
-export ENGINE_SLEW_MARGIN ENGINE_CLOCK_SLEW
+export ENGINE_SLEW_MARGIN ENGINE_CLOCK_SLEW ENGINE_SWAP_HOLD_MARGIN
 
 ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/engine/config.mk) \
@@ -66,7 +70,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	ENGINE_RTL_FILES="$(abspath $(ENGINE_RTL_FILES))" \
 	DONT_USE_CELLS="$(ENGINE_SYNTH_DONT_USE)" NUM_CORES=$(THREADS)
 
-.PHONY: engine engine-synth engine-floorplan engine-place engine-insertion engine-cts engine-route engine-eco engine-eco2 engine-eco3 engine-final engine-views engine-early engine-sources engine-image engine-module-sizes
+.PHONY: engine engine-synth engine-floorplan engine-place engine-insertion engine-cts engine-route engine-eco engine-eco2 engine-eco3 engine-swap engine-final engine-views engine-early engine-sources engine-image engine-module-sizes
 
 engine: engine-final
 
@@ -143,9 +147,18 @@ engine-eco3: engine-eco2
 		-o "$(ENGINE_BUILD)/5_eco3.odb" \
 		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco.sh $(ENGINE_BUILD) $(ENGINE_THREADS) 5_eco2 5_eco3 flow/engine/eco_hold.tcl
 
-engine-final: engine-eco3
+# Hold left by the closing round's reroute, mended by threshold swaps on its
+# layout without routing
+engine-swap: engine-eco3
+	@$(ENGINE_RUN) -n swap \
+		-i "$(ENGINE_BUILD)/5_eco3.odb flow/engine/eco.sh flow/engine/extract.tcl flow/engine/eco_swap.tcl $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
+		-s "$(ENGINE_VT) $(ENGINE_SETUP_MARGIN) $(ENGINE_SWAP_HOLD_MARGIN)" \
+		-o "$(ENGINE_BUILD)/5_swap.odb" \
+		-- env ASAP7_USE_VT="$(ENGINE_VT)" flow/engine/eco.sh $(ENGINE_BUILD) $(ENGINE_THREADS) 5_eco3 5_swap flow/engine/eco_swap.tcl
+
+engine-final: engine-swap
 	@$(ENGINE_RUN) -n final \
-		-i "$(ENGINE_BUILD)/5_eco3.odb flow/engine/final.tcl flow/engine/stream_gds.sh $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
+		-i "$(ENGINE_BUILD)/5_swap.odb flow/engine/final.tcl flow/engine/stream_gds.sh $(ENGINE_COMMON) $(ENGINE_TILE_FILES)" \
 		-s "$(ENGINE_VT)" -o "$(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.gds $(ENGINE_BUILD)/6_final.spef" \
 		-- sh -c '$(ENGINE_OPENROAD) flow/engine/final.tcl && flow/engine/stream_gds.sh $(ENGINE_BUILD) "$(ENGINE_LEFS)" "$(ENGINE_GDS)"'
 

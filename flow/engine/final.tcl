@@ -3,7 +3,7 @@
 source flow/engine/setup.tcl
 set reports $::engine_build/reports
 
-engine_open $::engine_build/5_eco3.odb
+engine_open $::engine_build/5_swap.odb
 set ::clock_tree_built 1
 engine_global_connect
 
