@@ -1,6 +1,6 @@
 """Measure two groups of ASAP7 metal rules over a whole GDS.
 
-check.py GDS [--top NAME] [--limit N]
+check.py GDS [--top NAME] [--block CELL] [--limit N]
 
 Both groups are rules that sign-off's DRC leaves out: it runs the flow's deck
 on some 10 um windows of a large die only, the deck tests the width rule of M4
@@ -26,6 +26,10 @@ the kit's cell layouts are taken as right. Every other marker is judged. The
 script prints a line for each rule, the first places of each judged marker,
 and ends with 'layout-rules: PASS' or 'layout-rules: FAIL'. It exits 1 on a
 judged marker and 2 on a file, layer or cell it can't read.
+
+With --block CELL, a judged marker that lies wholly inside the outline of a
+placed copy of CELL (a hardened block that its own run checks) is counted
+apart and not judged again.
 """
 
 import argparse
@@ -142,12 +146,25 @@ def main():
     parser = argparse.ArgumentParser(description="ASAP7 width and short-edge gap rules over a whole GDS")
     parser.add_argument("gds")
     parser.add_argument("--top", default="")
+    parser.add_argument("--block", default="", help="a block cell whose copies its own run checks")
     parser.add_argument("--limit", type=int, default=10, help="judged places printed for each rule")
     args = parser.parse_args()
 
     layout = Layout(args.gds, args.top)
     dbu = layout.dbu
     print(f"layout-rules: {args.gds}, top cell {layout.top.name}, {len(layout.kit_cells)} kit cells, dbu {dbu} um")
+    outlines = db.Region()
+    if args.block:
+        block = layout.layout.cell(args.block)
+        if block is None:
+            fail_read(f"{args.gds} has no cell {args.block}")
+        for instance in layout.top.each_inst():
+            if instance.cell_index == block.cell_index():
+                for each in instance.cell_inst.each_trans():
+                    outlines.insert(block.bbox().transformed(each))
+        if outlines.is_empty():
+            fail_read(f"{layout.top.name} places no copy of {args.block}")
+        print(f"layout-rules: {outlines.count()} copies of {args.block}; markers inside them are counted apart")
 
     total = 0
     missing = []
@@ -167,8 +184,13 @@ def main():
             rules.append((rule, pairs, kit_gaps.get(rule)))
         for rule, pairs, kit_pairs in rules:
             own, cells = judged(pairs, kit_pairs)
+            inside = ""
+            if not outlines.is_empty():
+                in_blocks = own.inside(outlines)
+                own = own.not_inside(outlines)
+                inside = f", {in_blocks.count()} inside the copies of {args.block}"
             total += own.count()
-            print(f"layout-rules: {rule}: {own.count()} judged, {cells} inside the kit's cells "
+            print(f"layout-rules: {rule}: {own.count()} judged, {cells} inside the kit's cells{inside} "
                   f"({every.count()} shapes)")
             for count, pair in enumerate(own.each()):
                 if count == args.limit:

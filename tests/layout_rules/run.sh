@@ -44,7 +44,12 @@ for level in tile engine; do
     failed=1
     continue
   fi
-  "$python" tests/layout_rules/check.py "$gds" --top "$top" > "$out/$level.log" 2>&1
+  # the engine's tile copies are those of the tile's own run
+  block=()
+  if [[ $level == engine ]]; then
+    block=(--block sle_tile)
+  fi
+  "$python" tests/layout_rules/check.py "$gds" --top "$top" "${block[@]}" > "$out/$level.log" 2>&1
   status=$?
   sed "s/^layout-rules: /layout-rules: $top: /" "$out/$level.log"
   if [[ $status -ne 0 ]]; then
