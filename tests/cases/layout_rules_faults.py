@@ -4,8 +4,9 @@ planted fault is found and nothing else.
 
 layout_rules_faults.py OUT.gds
 
-Layers are the flow's ASAP7 GDS layers (M2 to M7 on 20/0 to 70/0, M1 on 19/0). All
-sizes are in nanometres; the database unit is 0.25 nm, as in the flow's GDS.
+Layers are the flow's ASAP7 GDS layers (M2 to M7 on 20/0 to 70/0, M1 on
+19/0, pin shapes on datatype 251). All sizes are in nanometres; the database
+unit is 0.25 nm, as in the flow's GDS.
 """
 
 import sys
@@ -17,6 +18,7 @@ layout.dbu = 0.00025
 top = layout.create_cell("FAULTS")
 scale = 4  # database units a nanometre
 
+pins = {"M7": layout.layer(70, 251)}
 layers = {name: layout.layer(number, 0) for name, number in
           {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}.items()}
 
@@ -30,6 +32,8 @@ def box(layer, x0, y0, x1, y1):
 box("M7", 0, 0, 64, 400)
 # M7.W.3: a wire 64 nm wide and 3 um long, longer than the flow deck's test reaches
 box("M7", 1000, 0, 1064, 3000)
+# M7.W.3: a pin 64 nm wide drawn on the pin datatype (251) alone
+top.shapes(pins["M7"]).insert(db.Box(2000 * scale, 0, 2064 * scale, 400 * scale))
 # M4.W.3: a horizontal wire 48 nm tall
 box("M4", 0, 4000, 2000, 4048)
 # M2.S.4: two 18 nm wires end to end, 26 nm apart (at least 31)

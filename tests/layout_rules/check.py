@@ -41,6 +41,8 @@ import klayout.db as db
 KIT_CELL = re.compile(r".*_ASAP7_75t_(R|L|SL|SRAM)$|^fakeram.*")
 
 LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
+# the flow's GDS puts pin shapes on this datatype of their metal layer
+PIN_DATATYPE = 251
 
 # minimum and maximum width, and routing direction, of M4 to M7
 WIDTH_RULES = {
@@ -82,20 +84,21 @@ class Layout:
         self.kit_cells = [cell.cell_index() for cell in self.layout.each_cell() if KIT_CELL.match(cell.name)]
 
     def regions(self, name):
-        """(every shape of the layer, merged; the kit cells' shapes alone, merged)"""
-        index = self.layout.find_layer(LAYERS[name], 0)
-        if index is None:
+        """(every shape of the layer, merged; the kit cells' shapes alone, merged).
+        A layer's metal is its drawing (datatype 0) and its pin shapes (251)."""
+        indexes = [self.layout.find_layer(LAYERS[name], datatype) for datatype in (0, PIN_DATATYPE)]
+        indexes = [index for index in indexes if index is not None]
+        if not indexes:
             return None, None
-        every = db.Region(self.top.begin_shapes_rec(index))
-        every.merged_semantics = True
-        kit_iter = self.top.begin_shapes_rec(index)
-        kit_iter.unselect_all_cells()
-        if self.kit_cells:
-            kit_iter.select_cells(self.kit_cells)
-            kit = db.Region(kit_iter)
-        else:
-            kit = db.Region()
-        kit.merged_semantics = True
+        every = db.Region()
+        kit = db.Region()
+        for index in indexes:
+            every += db.Region(self.top.begin_shapes_rec(index))
+            if self.kit_cells:
+                kit_iter = self.top.begin_shapes_rec(index)
+                kit_iter.unselect_all_cells()
+                kit_iter.select_cells(self.kit_cells)
+                kit += db.Region(kit_iter)
         return every.merged(), kit.merged()
 
 

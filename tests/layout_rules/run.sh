@@ -24,7 +24,7 @@ if [[ ${1:-} == --case ]]; then
     exit 1
   fi
   # each planted fault once, and no other marker
-  expected="M2.S.2=1 M2.S.4=1 M3.S.3=1 M4.W.3=1 M7.W.3=2"
+  expected="M2.S.2=1 M2.S.4=1 M3.S.3=1 M4.W.3=1 M7.W.3=3"
   found=$(sed -nE 's/^layout-rules: (M[0-9]\.[A-Z]\.[0-9]) .*: ([0-9]+) judged.*/\1=\2/p' "$out/faults.log" | grep -v '=0$' | sort | xargs)
   if [[ "$found" != "$expected" ]]; then
     echo "layout-rules: FAIL: planted faults found as '$found', expected '$expected'"
