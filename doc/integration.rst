@@ -60,7 +60,7 @@ Supplies
 
 The engine has three supply nets: ``VDD`` (0.7 V, always on), ``VDD_EV`` (0.7 V, switched by the board regulator) and ``VSS``. ``VDD`` feeds the spine, the SRAMs and the isolation clamps, and ``VDD_EV`` the eight tiles. All three are fed from bumps on one lattice of 50 um pitch in x and y, and each site carries one net. Supply and ``VSS`` sites alternate in both directions, because a site is a supply site where its column and row indices add to an even number. Supply sites over the tiles carry ``VDD_EV`` and those over the spine ``VDD``. You must connect a 16 um pad, centred on the site, at every site below. The engine has M9 of the site's own net, and no other, under each pad, and its LEF gives the same sites as its supply pins.
 
-The table below is written by ``make engine-sources`` from the floorplan's bump table, and is that of the release build (the clean-checkout build of commit f1057d2). The lattice is set in ``flow/engine/floorplan.tcl``.
+The table below is written by ``make engine-sources`` from the floorplan's bump table, and is that of the clean-checkout builds of commits f1057d2 (release 1.0) and 643cfe2 (release 1.1), which write the same table. The lattice is set in ``flow/engine/floorplan.tcl``.
 
 .. bump table start
 
@@ -248,7 +248,7 @@ Every signal pin sits on the die edge, 0.4 um deep, on a routing track of its la
 
 The table gives each port's centre along its edge (x on the north and south edges, y on the west and east edges), from the engine's lower left corner.
 
-The table is written by ``scripts/pin_table.tcl`` from ``2_floorplan.odb``, and is that of the release build (the clean-checkout build of commit f1057d2).
+The table is written by ``scripts/pin_table.tcl`` from ``2_floorplan.odb``, and is that of the clean-checkout builds of commits f1057d2 (release 1.0) and 643cfe2 (release 1.1), which write the same table.
 
 .. pin table start
 

@@ -430,5 +430,32 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 0
      - 60,597 um2 (with tiles)
      - ``stimulus_fix_build.rst``
+   * - tile, build of 643cfe2 (same flow inputs as the build of f1057d2), sign-off with ``--record``
+     - sign-off, SIGNOFF PASS, 27 checks, every figure as in the build of f1057d2
+     - +22.1 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - 0
+     - 3,028 um2
+     - ``pin_width_build.rst``
+   * - engine, build of 643cfe2 (``eclk`` pin 32 nm), three ECO rounds and final stage, sign-off with ``--record``
+     - sign-off, SIGNOFF FAIL, 28 of 29 checks: hold at one endpoint
+     - +11.0 ps
+     - 0
+     - -4.4 ps (``trace_in[48]``, every mode)
+     - 0
+     - 0
+     - 60,594 um2 (with tiles)
+     - ``pin_width_build.rst``
+   * - engine, build of 643cfe2, swap stage (49ea9de, two threshold swaps), final stage and sign-off with ``--record``
+     - sign-off, SIGNOFF PASS, 29 checks
+     - +11.0 ps
+     - 0
+     - +2.2 ps
+     - 0
+     - 0
+     - 60,594 um2 (with tiles)
+     - ``pin_width_build.rst``
 
-``tile/runs.rst`` has the tile's stage-by-stage table, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote, both from the build of f1057d2.
+``tile/runs.rst`` has the tile's stage-by-stage table, from the build of f1057d2, whose tile the build of 643cfe2 repeats, and ``signoff.csv`` the figures that the last recorded sign-off run of each level wrote, from the build of 643cfe2.

@@ -2,19 +2,19 @@ name,figure,value
 sle_engine,bench_evaluations_per_cycle,32
 sle_engine,bench_peak_end_ns,11660.5
 sle_engine,bench_peak_start_ns,9891.5
-sle_engine,cell_area_um2,4751.11
+sle_engine,cell_area_um2,4748.71
 sle_engine,core_area_um2,87406
 sle_engine,die_area_um2,87500
 sle_engine,excepted_endpoints,6645
 sle_engine,exceptions,22
-sle_engine,hold_slack_ns,0.006742
+sle_engine,hold_slack_ns,0.002172
 sle_engine,max_delays_ns,1.8
 sle_engine,period_ns,1
-sle_engine,power_mw,111.73
-sle_engine,setup_slack_ns,0.008341
+sle_engine,power_mw,111.724
+sle_engine,setup_slack_ns,0.010982
 sle_engine,synth_cells,24021
 sle_engine,timed_endpoints,45107
-sle_engine,wire_length_um,525848
+sle_engine,wire_length_um,525828
 sle_tile,bench_evaluations_per_cycle,32
 sle_tile,bench_peak_end_ns,11660.5
 sle_tile,bench_peak_start_ns,9891.5
