@@ -111,3 +111,8 @@ Own checks
 
 ``scripts/cell_count.tcl`` counts 33,302 logic cells in the engine's final layout (126,893 standard cells with taps, fillers and decaps) and 20,752 in the tile's (49,814).
 
+Release runs
+------------
+
+``signoff run signoff/sle_tile.toml --release -j 3`` in the same clone, beside the engine's own checks, gave SIGNOFF PASS, 28 checks, the record compared (17 of 17 items). ``signoff run signoff/sle_engine.toml --release -j 8`` had passed every check but ``drc`` and the ones after it when this record was written.
+
