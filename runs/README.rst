@@ -431,7 +431,7 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 60,597 um2 (with tiles)
      - ``stimulus_fix_build.rst``
    * - tile, build of 643cfe2 (same flow inputs as the build of f1057d2), sign-off with ``--record``
-     - sign-off, SIGNOFF PASS, 27 checks, every figure as in the build of f1057d2
+     - sign-off, SIGNOFF PASS, 27 checks, every figure as in the build of f1057d2; release run SIGNOFF PASS, 28 checks
      - +22.1 ps
      - 0
      - +4.9 ps
@@ -449,7 +449,7 @@ One row for each run that decided something, at both levels. Slacks are at SS fo
      - 60,594 um2 (with tiles)
      - ``pin_width_build.rst``
    * - engine, build of 643cfe2, swap stage (49ea9de, two threshold swaps), final stage and sign-off with ``--record``
-     - sign-off, SIGNOFF PASS, 29 checks
+     - sign-off, SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks
      - +11.0 ps
      - 0
      - +2.2 ps

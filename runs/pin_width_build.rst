@@ -114,5 +114,5 @@ Own checks
 Release runs
 ------------
 
-``signoff run signoff/sle_tile.toml --release -j 3`` in the same clone, beside the engine's own checks, gave SIGNOFF PASS, 28 checks, the record compared (17 of 17 items). ``signoff run signoff/sle_engine.toml --release -j 8`` had passed every check but ``drc`` and the ones after it when this record was written.
+``signoff run signoff/sle_tile.toml --release -j 3`` in the same clone, beside the engine's own checks, gave SIGNOFF PASS, 28 checks, the record compared (17 of 17 items). ``signoff run signoff/sle_engine.toml --release -j 8`` gave SIGNOFF PASS, 30 checks, the record compared; its DRC took 1,994 s on 8 threads beside the other runs.
 

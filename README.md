@@ -14,7 +14,7 @@ The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engi
 |---|---|---|---|
 | Evaluations per cycle | at least 32 | 32.0 | bench `+test=workload` under `signoff` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock compared, outline goal 6,258.4 um2; the release run (`--release`) gives SIGNOFF PASS, 28 checks, record compared | `signoff run signoff/sle_tile.toml -j 3 --record` in `make -j2 signoff`, clean checkout of 643cfe2 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock compared, outline goal 87,500 um2 (350 x 250 um); the release run on this build had not finished when this README was written | `signoff run signoff/sle_engine.toml -j 12 --record` in the same clone, after the swap stage |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock compared, outline goal 87,500 um2 (350 x 250 um); the release run gives SIGNOFF PASS, 30 checks, record compared | `signoff run signoff/sle_engine.toml -j 12 --record` in the same clone, after the swap stage |
 | Tile setup at SS and hold at FF | no violation | +22.1 ps and +4.9 ps, both modes; tile IR 0.25%, power 3.83 mW | tile sign-off run above |
 | Engine setup and hold, every mode | no violation | setup +11.0 ps at SS (func and evoff), hold +2.2 ps at FF (func, evoff and shift), at SS, TT and FF, estimates on every path through an SRAM; power 111.7 mW, an estimate | engine sign-off run above |
 | Tile cells | about 26,000 (limit 52,000) | 22,497 synthesized, 20,752 in the final layout | tile sign-off run; `scripts/cell_count.tcl` |
@@ -46,7 +46,7 @@ Release 1.1 is the design of commit 643cfe2 with the swap stage of commit 49ea9d
 | Level | Sign-off run (`--record`) | Release run (`--release`) |
 |---|---|---|
 | `sle_tile` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks, record compared |
-| `sle_engine` | SIGNOFF PASS, 29 checks | not finished when this README was written |
+| `sle_engine` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks, record compared |
 
 The own checks on that build (`scripts/own_checks.sh`, run in the same clone beside and after the engine's sign-off) passed except `layout_rules`, whose short-edge gaps are a listed miss. `make views` and `tests/engine_abstract` were not run on it, so this build has no hand-off views and no comparison of them with flat timing yet. `runs/signoff.csv` holds the figures of both sign-off runs.
 
