@@ -459,7 +459,7 @@ The floorplan writes the sites to a bump table (``2_bumps.csv`` in the build fol
 
 The floorplan's grid stage cuts the spine's M5 and M6 straps back to 0.5 um from every tile edge that faces the spine (``flow/engine/grid_clear.tcl``). The spine grid's last M6 strap stopped 0.13 um short of the north tiles' pin edge, and the router could not reach the tile pins beside it (188 spacing and end-of-line violations on M5 after the first route of the 350 x 250 um outline).
 
-The two edge straps on M9 join the ``VDD_EV`` of the north and south tile rows, which would otherwise meet only through their bumps. They are part of the floorplan's grid, so the IR source points are written from the grid that is signed off. The drop is computed from source points on the M9 straps under each pad: on each of the six straps, at the pad's centre and 6 um either side. ``make engine-sources`` writes them into ``signoff/sle_engine.sources.toml`` from the floorplan's bump table and straps, and rewrites the bump table of the integration notes.
+The two edge straps on M9 join the ``VDD_EV`` of the north and south tile rows, which would otherwise meet only through their bumps. They are part of the floorplan's grid, so the IR source points are written from the grid that sign-off reads. The drop is computed from source points on the M9 straps under each pad: on each of the six straps, at the pad's centre and 6 um either side. ``make engine-sources`` writes them into ``signoff/sle_engine.sources.toml`` from the floorplan's bump table and straps, and rewrites the bump table of the integration notes.
 
 The static drop limit is 3% per rail at 1.25 times the peak workload's power with each SRAM at 2.0 mW. Drop is linear in current, so the check runs at measured power with each SRAM at 1.6 mW (2.0 / 1.25), against the shares divided by 1.25. The drops of the two levels add on ``VDD_EV`` and ``VSS``, so the 3% is shared out.
 

@@ -101,5 +101,5 @@ The markers inside the copies are eight times the tile's own, as they should be.
 - M1: an edge of a kit cell's M1 against an edge that the M1 landing pad of one of the router's V1 vias (``VIA12``) made, by jutting past the cell pin or by shortening one of the pin's edges to 36 nm or less, 18 to 25 nm apart. In the tile, 1,971 of the 2,556 S.2 markers touch the pad's own shape; the other 585 touch kit-cell shapes alone, and in the one of them that was read, a merged pad had shortened the pin's facing edge to 25 nm.
 - M3: the 34 nm end of the M3 pad of the tile's power via stack from M2 to M5 (``VIA23_1_3_36_36``, 90 x 34 nm) 21 nm from the side of a signal wire, at 15 x positions (the columns of stacks under the M5 straps) and in most rows.
 
-The router keeps the kit's technology LEF. Its end-of-line rules on M1 to M3 treat an end narrower than 25 nm as a line end and keep 18 nm from it (31 nm end to end), where the manual asks 25 nm from any edge of 36 nm or less. The flow's stock ``gcd`` design for the kit, built here with its own settings (``make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$FLOW_HOME/designs/asap7/gcd/config.mk``), has 113 M1 markers and 8 M3 markers of the same two kinds. Mending them needs a run-time copy of the technology LEF with the manual's end-of-line rules on M1 to M3, power via stacks whose M3 pads keep 25 nm from the tracks beside them, and a new route of both levels. Neither was tried, so the check fails on both levels, and the README lists it as a miss.
+The router keeps the kit's technology LEF. Its end-of-line rules on M1 to M3 treat an end narrower than 25 nm as a line end and keep 18 nm from it (31 nm end to end), where the manual asks 25 nm from any edge of 36 nm or less. The flow's stock ``gcd`` design for the kit, built here with its own settings (``make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$FLOW_HOME/designs/asap7/gcd/config.mk``), has 113 M1 markers and 8 M3 markers of the same two kinds. Mending them needs a run-time copy of the technology LEF with the manual's end-of-line rules on M1 to M3, power via stacks whose M3 pads keep 25 nm from the tracks beside them, and a new route of both levels. Neither was tried, so the check fails on both levels. ``signoff/pending`` lists the miss under the key ``layout_rules`` with these figures, and the README says that the design is not signed off.
 

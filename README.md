@@ -6,7 +6,7 @@ kniphofia-sle is the switch-level relaxation engine of a transistor-circuit emul
 
 The routed tile is in [runs/tile/sle_tile.png](runs/tile/sle_tile.png). The engine's picture and its static IR maps (drawn by `scripts/ir_map.py` from sign-off's voltage tables) are of the engine's final layout of the clean-checkout build below: [runs/engine/sle_engine_ir_VDD.png](runs/engine/sle_engine_ir_VDD.png), [runs/engine/sle_engine_ir_VDD_EV.png](runs/engine/sle_engine_ir_VDD_EV.png) and [runs/engine/sle_engine_ir_VSS.png](runs/engine/sle_engine_ir_VSS.png).
 
-**Status: signed off, with one own check failing.** One `make -j2 signoff` in a fresh clone of commit 643cfe2 with an empty `build/` link rebuilt both levels from RTL to GDS, the engine's three ECO rounds included. The tile gave **SIGNOFF PASS** with 27 checks. The engine's first sign-off run failed hold at one endpoint (-4.4 ps at FF, `trace_in[48]` into the first trace stage) that the closing round's whole-die reroute had left; the swap stage of commit 49ea9de, added then, mended it by two threshold swaps without routing, and the engine's sign-off run on that layout gave **SIGNOFF PASS** with 29 checks. Both runs compared the locked limits and wrote `--record`. The figures below come from that build ([record](runs/pin_width_build.rst)) unless a row names another run. Commit 643cfe2 draws the `eclk` pin at M7's own width, 32 nm; the release 1.0 layout drew it 64 nm wide, against rule M7.W.3 of the design rule manual, and sign-off's DRC, which reads only some windows of the die, did not show it ([record](runs/layout_rules.rst)). The own check `layout_rules`, added for that fault, measures the width rule and the gaps at short edges of M1 to M3 over both whole layouts; it finds no width fault but fails on short-edge gaps at both levels, a miss listed below. On this machine the engine's route stage takes about an hour, each of its three ECO rounds 46 to 58 minutes, and its sign-off run about 20 minutes.
+**Status: not signed off.** The own check `layout_rules` fails at both levels, on gaps at short edges of M1 and M3, and stands in `signoff/pending` under that key with its figures. Sign-off itself gives **SIGNOFF PASS** at both levels on the build of release 1.1: the tile with 27 checks and the engine with 29, each run with the locked limits compared and `--record` written. That build is one `make -j2 signoff` in a fresh clone of commit 643cfe2 with an empty `build/` link, which rebuilt both levels from RTL to GDS, the engine's three ECO rounds included; the engine's swap stage (commit 49ea9de) was added to that clone after its first engine sign-off run, so no clean-checkout `make signoff` has run the present flow whole. The other own checks pass on that build. The figures below come from it ([record](runs/pin_width_build.rst)) unless a row names another run. On this machine the engine's route stage takes about an hour, each of its three ECO rounds 46 to 58 minutes, and its sign-off run about 20 minutes.
 
 ## Targets
 
@@ -41,14 +41,14 @@ The figures marked as estimates rest on the kit's SRAM, `fakeram7_128x64`, which
 
 ## Release
 
-Release 1.1 is the design of commit 643cfe2 with the swap stage of commit 49ea9de, built from a clean checkout with an empty `build/` link by `make -j2 signoff`; after the engine's first sign-off run failed on one hold endpoint, the swap stage and the final stage ran in the same clone, and the engine's sign-off ran again ([record](runs/pin_width_build.rst)). It differs from release 1.0 (commit f1057d2, [record](runs/stimulus_fix_build.rst)) in the `eclk` pin's width, the engine's routing and ECO repair, and the two swapped cells; the tile's layout is the same. The other commits after 643cfe2 change the testbench, tests, scripts and records, and feed no layout stage.
+Release 1.1 is the design of commit 643cfe2 with the swap stage of commit 49ea9de, on the build that the status above describes ([record](runs/pin_width_build.rst)). It is not signed off. It differs from release 1.0 (commit f1057d2, [record](runs/stimulus_fix_build.rst)) in the `eclk` pin's width, the engine's routing and ECO repair, and the two swapped cells; the tile's layout is the same. The other commits after 643cfe2 change the testbench, tests, scripts and records, and feed no layout stage.
 
 | Level | Sign-off run (`--record`) | Release run (`--release`) |
 |---|---|---|
 | `sle_tile` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks, record compared |
 | `sle_engine` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks, record compared |
 
-The own checks on that build (`scripts/own_checks.sh`, run in the same clone beside and after the engine's sign-off) passed except `layout_rules`, whose short-edge gaps are a listed miss. `make views` and `tests/engine_abstract` were not run on it, so this build has no hand-off views and no comparison of them with flat timing yet. `runs/signoff.csv` holds the figures of both sign-off runs.
+The own checks (`scripts/own_checks.sh`) ran on that build in the same clone, beside and after the engine's sign-off. `make views` and `tests/engine_abstract` were not run on it, so this build has no hand-off views and no comparison of them with flat timing yet. `runs/signoff.csv` holds the figures of both sign-off runs.
 
 ## Open items
 
@@ -64,7 +64,7 @@ The own checks on that build (`scripts/own_checks.sh`, run in the same clone bes
 - Abutting engines east to west joins their M8 supply straps, which shorts `VDD_EV` rails of engines on separate regulators; north-south abutment is not possible with the present pins (integration notes).
 - The stimulus skid buffer's second entry is never filled in the engine. Proof `stimulus_skid_depth` of `tests/mutant_equivalence` shows that the sequencer pops a held head in every cycle of the stimulus phase, under the slave's rule that `STIM_BEATS` is not written while a step runs (without that rule the entry fills, as the proof's bad case shows). Its tail write (`sle_stim_skid.sv:102`) therefore stays an uncovered branch in the coverage figures, and the sweep `abort last beat` meets the ABORT with the last of two beats only ([record](runs/verification.rst)). The proof was added after release 1.0, whose own checks ran the other six proofs; the own checks of the build of 643cfe2 ran all seven.
 - The bench task `start_across_reset` reaches a START that the engine takes after an engine reset only with the command queue held full, in a window of 0 to 2 `fclk` cycles before `erst_n` falls; a change in the queue's drain rate would move the window and fail the task's check that each case occurs. The slow-clock reset task tries two clock ratios and no phase sweep ([record](runs/verification.rst)).
-- Gaps at short edges on M1 to M3 (own check `layout_rules`, a miss): the design rule manual asks 25 nm from an edge of 36 nm or less to a longer one (S.2) and 27 or 31 nm between two such edges (S.3 to S.5). The tile has 6,112 markers (M1 S.2 2,556, S.4 1,844, S.5 718, M3 S.2 994) and the engine's top 9,696 more (M1 S.2 4,873, S.4 3,491, S.5 1,332), besides those inside its eight tile copies; M2 has none. The M1 markers lie where the M1 landing pad of a V1 via juts past a cell pin or shortens one of its edges, 18 to 25 nm from a neighbouring shape; the M3 markers where the 34 nm end of the M3 pad of the tile's power via stacks (M2 to M5) stands 21 nm from a signal wire. The router keeps the kit's technology LEF, whose end-of-line rules (18 nm from an end narrower than 25 nm) are looser than the manual's, and the stock `gcd` design of the flow, built here, has 113 M1 and 8 M3 markers of the same two kinds. Mending them needs a run-time copy of the technology LEF with the manual's end-of-line rules and power via stacks whose M3 pads keep 25 nm, then a new route of both levels; neither was tried ([record](runs/layout_rules.rst)).
+- Gaps at short edges on M1 to M3 (own check `layout_rules`, in `signoff/pending`; its figures are in the targets table): the design rule manual asks 25 nm from an edge of 36 nm or less to a longer one (S.2) and 27 or 31 nm between two such edges (S.3 to S.5). The M1 markers lie where the M1 landing pad of a V1 via juts past a cell pin or shortens one of its edges, 18 to 25 nm from a neighbouring shape; the M3 markers where the 34 nm end of the M3 pad of the tile's power via stacks (M2 to M5) stands 21 nm from a signal wire. M2 has none. The router keeps the kit's technology LEF, whose end-of-line rules (18 nm from an end narrower than 25 nm) are looser than the manual's, and the stock `gcd` design of the flow, built here, has 113 M1 and 8 M3 markers of the same two kinds. Mending them needs a run-time copy of the technology LEF with the manual's end-of-line rules and power via stacks whose M3 pads keep 25 nm, then a new route of both levels; neither was tried ([record](runs/layout_rules.rst)).
 - Sign-off's `drc` check runs the flow's deck on 188 of the engine's 936 windows and 36 of the tile's 64, its deck tests rule W.3 of M4 to M7 only on shapes shorter than the layer's maximum width and reads no pin shapes, and its M1 to M3 short-edge rules drop nearly every marker. Each level's `drc` check has a pending row whose reason starts with `tool:`; `tests/layout_rules` measures those rules over both whole layouts, and the rest of the deck's rules are checked only in sign-off's windows. CI builds no routed layout, so it runs the check's planted-fault case (`tests/layout_rules/run.sh --case`), and the check itself runs with the own checks after `make signoff`.
 - Hold inside the tile is +4.9 ps. PASS_WORDS starts at 10, not 8 (review R-1).
 
@@ -72,7 +72,7 @@ RTL freeze: the RTL under `rtl/` was frozen as of commit 86d1aad. Three changes 
 
 ## Using it
 
-You need the machine image's tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and OpenSTA, and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder with room for the databases (about 20 GB).
+You need the machine image's tools: the `signoff` command (the project's sign-off; the design is signed off when one `make signoff` gives SIGNOFF PASS at every level and the own checks pass), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and OpenSTA, and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder with room for the databases (about 20 GB).
 
 | Command | What it does |
 |---|---|
